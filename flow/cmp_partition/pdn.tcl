@@ -26,9 +26,12 @@ add_pdn_stripe -grid burst_buffer -layer Metal5 -width 2.2 -pitch 20.0 -offset 5
 add_pdn_connect -grid burst_buffer -layers {Metal4 Metal5}
 add_pdn_connect -grid burst_buffer -layers {Metal5 TopMetal1}
 
-# Cross the turned lane SRAMs' Metal4 straps, which now run east to west,
-# with TopMetal1 columns
+# Join the turned lane SRAMs' Metal4 straps, which now run east to west, to
+# the TopMetal1 columns of the cell grid that pass over them. A macro grid
+# with TopMetal1 stripes of its own cut those columns at the west SRAM, and
+# check_power_grid then found every rail above the burst buffer and west of
+# its east edge cut off (PSM-0038), although each rail had its via stacks.
+# With connections only, the columns stay whole and both nets pass.
 define_pdn_grid -macro -name lane_memory -cells RM_IHPSG13_2P_512x16_c2_bm_bist -voltage_domains CORE \
   -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid lane_memory -layer TopMetal1 -width 2.2 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid lane_memory -layers {Metal4 TopMetal1}
