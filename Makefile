@@ -8,6 +8,7 @@ NUM_CORES ?= 6
 
 include flow/cmp_partition/flow.mk
 include flow/iquique_cmp/flow.mk
+-include mk/*.mk
 
 all: cases model-test bench
 

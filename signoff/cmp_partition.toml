@@ -1,6 +1,11 @@
 include = "signoff/cmp_partition.limits.toml"
 design = "designs/cmp_partition.json"
 
+[files]
+synth = "build/cmp_partition/results/ihp-sg13g2/cmp_partition/base/1_2_yosys.v"
+odb = "build/cmp_partition/results/ihp-sg13g2/cmp_partition/base/6_final.odb"
+gds = "build/cmp_partition/results/ihp-sg13g2/cmp_partition/base/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -150,9 +150,10 @@ PARTITION_VIEWS = $(PARTITION_WORK)/views
 PARTITION_TYP_LIBS = $(PARTITION_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(PARTITION_SRAMS),$(PARTITION_SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
 
-partition-views: partition-final
+partition-views: partition-final partition-gds
 	$(PARTITION_STAGE) $(PARTITION_STAMPS)/views \
-	  --inputs $(PARTITION_STAMPS)/final constraints/cmp_partition/func.sdc flow/common/views_abstract.tcl \
+	  --inputs $(PARTITION_STAMPS)/final $(PARTITION_STAMPS)/gds constraints/cmp_partition/func.sdc \
+	    flow/common/views_abstract.tcl \
 	  --facts $(PARTITION_FACTS) \
 	  -- $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) partition-views-run
 
@@ -162,6 +163,7 @@ partition_views = VIEWS_ODB=$(PARTITION_RESULTS)/6_final.odb VIEWS_SPEF=$(PARTIT
   $(PARTITION_OPENROAD) flow/common/views_abstract.tcl
 partition-views-run:
 	mkdir -p $(PARTITION_VIEWS)
+	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/cmp_partition.gds
 	$(call partition_views,slow,$(PARTITION_SLOW_LIBS))
 	$(call partition_views,typ,$(PARTITION_TYP_LIBS))
 	$(call partition_views,fast,$(PARTITION_FAST_LIBS))

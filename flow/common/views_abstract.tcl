@@ -33,6 +33,23 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# Write the mean clock arrival at the registers of each clock, which the
+# top balances its own sinks against
+set latency_file [file join $::env(VIEWS_OUT) ${design}_${corner}_latency.txt]
+set latency [open $latency_file w]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_name $clock] ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} continue
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $latency [format "%s %.4f %d" [get_name $clock] $mean [llength $arrivals]]
+  puts [format "views_abstract: %s mean register arrival %.3f ns over %d pins" [get_name $clock] $mean [llength $arrivals]]
+}
+close $latency
+
 # Write the Liberty of this corner and the LEF
 set lib_file [file join $::env(VIEWS_OUT) ${design}_$corner.lib]
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file

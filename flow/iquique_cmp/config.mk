@@ -27,7 +27,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/iquique_cmp/func.sdc
 
 # Macros, with views at every corner
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PARTITION_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(PARTITION_DIR)/cmp_partition.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(PARTITION_LIB_SLOW)
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(PARTITION_LIB_FAST)
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(PARTITION_LIB_TYP)
@@ -82,3 +82,7 @@ export SKIP_REPORT_METRICS = 1
 # The placement optimizer moved cells onto rows under the partitions (tool
 # fault with cut rows), so detailed placement runs without it
 export ENABLE_DPO = 0
+
+# Clock tree to GDS, in a file of its own so that a change there reruns only
+# the stages from the clock tree on
+include $(TOP_FLOW_DIR)/backend.mk

@@ -66,3 +66,46 @@ top-timing: top-place
 top-bad-input: top-place
 	env PARTITION_DIR=$(abspath $(TOP_PARTITION)) $(PYTHON) flow/check_floorplan.py --level iquique_cmp \
 	  --odb $(TOP_RESULTS)/3_place.odb --config tests/cases/floorplan_wrong_layer.mk --expect-fail "routing layers"
+
+# Clock trunks and trees, the top's sinks balanced to the partitions, and
+# setup and hold repaired at both corners
+TOP_BACKEND = flow/iquique_cmp/backend.mk
+.PHONY: top-cts top-global-route top-detail-route top-route top-final top-gds
+
+top-cts: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/cts \
+	  --inputs $(TOP_STAMPS)/place $(TOP_BACKEND) constraints/iquique_cmp/func.sdc flow/iquique_cmp/clock_trunk.tcl \
+	    flow/iquique_cmp/clock_balance.tcl flow/common/cts_sram_attach.tcl flow/common/cts_repair.tcl \
+	    $(TOP_PARTITION)/cmp_partition_slow_latency.txt \
+	  --facts $(TOP_FACTS) \
+	  -- $(TOP_ORFS) do-4_1_cts do-4_cts
+
+top-global-route: top-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/global_route \
+	  --inputs $(TOP_STAMPS)/cts $(TOP_BACKEND) flow/iquique_cmp/fastroute.tcl flow/iquique_cmp/global_route.tcl \
+	  --facts $(TOP_FACTS) \
+	  -- $(TOP_ORFS) do-5_1_grt
+
+top-detail-route: top-global-route
+	$(TOP_STAGE) $(TOP_STAMPS)/detail_route \
+	  --inputs $(TOP_STAMPS)/global_route $(TOP_BACKEND) \
+	  --facts $(TOP_FACTS) \
+	  -- $(TOP_ORFS) do-5_2_route
+
+top-route: top-detail-route
+	$(TOP_STAGE) $(TOP_STAMPS)/route \
+	  --inputs $(TOP_STAMPS)/detail_route $(TOP_BACKEND) \
+	  --facts $(TOP_FACTS) \
+	  -- $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/final \
+	  --inputs $(TOP_STAMPS)/route $(TOP_BACKEND) \
+	  --facts $(TOP_FACTS) \
+	  -- $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+top-gds: top-final
+	$(TOP_STAGE) $(TOP_STAMPS)/gds \
+	  --inputs $(TOP_STAMPS)/final $(TOP_BACKEND) $(TOP_PARTITION)/cmp_partition.gds \
+	  --facts $(TOP_FACTS) \
+	  -- $(TOP_ORFS) do-gds

@@ -1,0 +1,262 @@
+# Clock trunks
+
+source [file join [file dirname [info script]] outline.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::trunk_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set ::port_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set ::trunk_step 700.0
+set ::trunk_nets {}
+set ::trunk_count 0
+
+proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "clock_trunk: [$inst getName] has no output"
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isSpecial]} { return $iterm }
+  }
+  error "clock_trunk: [$inst getName] has no input"
+}
+
+# Add a cell of the trunk at a place, fed from a net, and give its new output net
+proc add_stage {master from x y} {
+  set block [ord::get_db_block]
+  set name "clock_trunk_$::trunk_count"
+  incr ::trunk_count
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [input_iterm $inst] connect $from
+  [output_iterm $inst] connect $net
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_nets [$net getName]
+  return $net
+}
+
+# Lay a buffered branch from a net to one sink pin through waypoints in um,
+# one buffer every trunk_step along the path and one beside each end
+proc lay_branch {from sink waypoints} {
+  $sink disconnect
+  set points $waypoints
+  lassign [lindex $points 0] x y
+  set net [add_stage $::trunk_buffer $from $x $y]
+  set first [input_iterm [[output_iterm_of_net $net] getInst]]
+  set carried 0.0
+  foreach point [lrange $points 1 end] {
+    lassign $point next_x next_y
+    set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    set travelled [expr {$::trunk_step - $carried}]
+    while {$travelled < $length} {
+      set fraction [expr {$travelled / $length}]
+      set net [add_stage $::trunk_buffer $net [expr {$x + ($next_x - $x) * $fraction}] [expr {$y + ($next_y - $y) * $fraction}]]
+      set travelled [expr {$travelled + $::trunk_step}]
+    }
+    set carried [expr {$length - ($travelled - $::trunk_step)}]
+    set x $next_x
+    set y $next_y
+  }
+  set net [add_stage $::trunk_buffer $net $x $y]
+  $sink connect $net
+  return $first
+}
+
+proc output_iterm_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "clock_trunk: [$net getName] has no driver"
+}
+
+# Put a port buffer beside a clock port, driving every load of the port
+proc buffer_port {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  set box [$port getBBox]
+  set x [expr {max(([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron], 2.0)}]
+  set y [expr {max(([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron], 2.0)}]
+  set loads [lmap iterm [$net getITerms] { set iterm }]
+  foreach iterm $loads { $iterm disconnect }
+  set root [add_stage $::port_buffer $net $x $y]
+  foreach iterm $loads { $iterm connect $root }
+  puts "clock_trunk: port buffer on $port_name drives [llength $loads] loads"
+  return $root
+}
+
+# Move every load of a net but the given ones behind a buffer, which becomes
+# the root of the top's own tree for that clock
+proc split_top_sinks {net keep x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[lsearch -exact $keep $iterm] >= 0} continue
+    lappend loads $iterm
+  }
+  foreach iterm $loads { $iterm disconnect }
+  set tap [add_stage $::trunk_buffer $net $x $y]
+  foreach iterm $loads { $iterm connect $tap }
+  puts "clock_trunk: [llength $loads] top sinks of [$net getName] moved to [$tap getName]"
+  return $tap
+}
+
+# Give the late arrival of a pin named as in the database
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  expr {double([get_property [sta::find_pin [string map {\\ {}} $name]] arrival_max_rise])}
+}
+
+# Pad cells with the delay each is expected to add at the slow corner, in
+# ns, which every insertion measures again
+set ::pad_delay [dict create sg13g2_dlygate4sd3_1 0.8 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.12 sg13g2_buf_1 0.1]
+
+# Add the longest pad cell that fits a gap at the input of a cell, and
+# learn its delay from the arrival that it moves
+proc pad_input {input gap x y probe} {
+  set choice ""
+  dict for {name delay} $::pad_delay {
+    if {$delay <= $gap && ($choice eq "" || $delay > [dict get $::pad_delay $choice])} { set choice $name }
+  }
+  if {$choice eq ""} { return 0 }
+  set before [pin_arrival $probe]
+  set net [$input getNet]
+  $input disconnect
+  set padded [add_stage [[ord::get_db] findMaster $choice] $net $x $y]
+  $input connect $padded
+  estimate_parasitics -placement
+  dict set ::pad_delay $choice [expr {[pin_arrival $probe] - $before}]
+  return 1
+}
+
+# Pad the early branches at their start until the sink arrivals lie within
+# the given spread
+proc balance_branches {branches spread} {
+  for {set round 0} {$round < 100} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lmap branch $branches { pin_arrival [lindex $branch 1] }]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    if {$latest - $earliest <= $spread} break
+    set index [lsearch -exact $arrivals $earliest]
+    lassign [lindex $branches $index] first_iterm sink x y
+    if {![pad_input $first_iterm [expr {$latest - $earliest - $spread / 2.0}] $x $y $sink]} break
+  }
+  foreach branch $branches arrival $arrivals {
+    puts [format "clock_trunk: %s/%s arrival %.3f ns" [[[lindex $branch 1] getInst] getName] \
+      [[[lindex $branch 1] getMTerm] getName] $arrival]
+  }
+  puts [format "clock_trunk: spread %.3f ns after %d pad cells" [expr {$latest - $earliest}] $round]
+}
+
+# Estimate the trunks' wires as Metal5, where the router takes long
+# horizontal nets, and not with the platform's clock wire, which is
+# Metal2's and makes every stage half as fast again
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer Metal5
+
+# Take the output buffers' SRAM clock pins off their nets, for cts_sram_attach.tcl
+set ::detached_sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach pin_name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set clock_name [get_name [lindex [get_property [sta::find_pin [string map {\\ {}} "[$inst getName]/$pin_name"]] clocks] 0]]
+    lappend ::detached_sram_clocks [list [$inst getName] $pin_name [$net getName] $clock_name]
+    $iterm disconnect
+    puts "clock_trunk: [$inst getName]/$pin_name off [$net getName] ($clock_name)"
+  }
+}
+
+# Find the partitions and their clock pins
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq "cmp_partition"} { set inst } else continue }]]
+if {[llength $partitions] != 4} {
+  error "clock_trunk: found [llength $partitions] partitions, not 4"
+}
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Lay the core_clk branches from each regional gate through the column gap,
+# up the channel east of the column and along the north strip
+set core_root [buffer_port core_clk]
+set strip_y [expr {($::partition_top + $::north_top) / 2.0}]
+set channel_x [expr {$::column_width + 10.0}]
+set core_branches {}
+set regional_clock_pins {}
+foreach partition $partitions {
+  set sink [$partition findITerm core_clk]
+  set gate [[output_iterm_of_net [$sink getNet]] getInst]
+  lappend regional_clock_pins [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  set start_x [expr {$gate_x / double($dbu) + 8.0}]
+  set start_y [expr {$gate_y / double($dbu)}]
+  lassign [pin_centre $sink] pin_x pin_y
+  set first [lay_branch [$sink getNet] $sink [list [list $start_x $start_y] [list $channel_x $start_y] \
+    [list $channel_x $strip_y] [list $pin_x $strip_y] [list $pin_x [expr {$pin_y + 6.0}]]]]
+  lappend core_branches [list $first $sink [expr {$start_x - 4.0}] $start_y]
+  puts "clock_trunk: core_clk branch to [$partition getName] from [$gate getName]"
+}
+
+# Move the top's own core_clk sinks behind a tap beside the regional gates
+set core_tap [split_top_sinks $core_root $regional_clock_pins 20.0 [expr {$start_y + 12.0}]]
+
+# Lay the adc_clk branches from the port along the south strip
+set adc_port [$block findBTerm adc_clk]
+set box [$adc_port getBBox]
+set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+set adc_root [buffer_port adc_clk]
+set south_y [expr {$::south_strip / 2.0}]
+set adc_branches {}
+set adc_first {}
+foreach partition $partitions {
+  set sink [$partition findITerm adc_clk]
+  lassign [pin_centre $sink] pin_x pin_y
+  set first [lay_branch $adc_root $sink [list [list $port_x $south_y] [list $pin_x $south_y] \
+    [list $pin_x [expr {$pin_y - 6.0}]]]]
+  lappend adc_first $first
+  lappend adc_branches [list $first $sink $port_x [expr {$south_y + 4.0}]]
+  puts "clock_trunk: adc_clk branch to [$partition getName]"
+}
+set adc_tap [split_top_sinks $adc_root $adc_first [expr {$port_x + 10.0}] [expr {$south_y + 8.0}]]
+
+# Pad the branches of each clock to one arrival at the partition pins
+balance_branches $core_branches 0.03
+balance_branches $adc_branches 0.03
+
+# Build trees from the taps and the other clock ports only, through every
+# clock gate below them, so that the trunks are left as laid
+proc clock_nets_below {net} {
+  set found [list [$net getName]]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match *gcp* [[$inst getMaster] getName]]} continue
+      set below [[$inst findITerm GCLK] getNet]
+      if {$below eq "NULL"} continue
+      lappend found [$below getName]
+      lappend nets $below
+    }
+  }
+  return $found
+}
+set tree_nets [concat [clock_nets_below $core_tap] [clock_nets_below $adc_tap] \
+  [clock_nets_below [[$block findBTerm link_clk] getNet]] [clock_nets_below [[$block findBTerm hclk] getNet]]]
+puts "clock_trunk: trees from [llength $tree_nets] nets"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -clk_nets [join $tree_nets " "]]
+set ::trunk_taps [list core_clk [$core_tap getName] adc_clk [$adc_tap getName]]
