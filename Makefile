@@ -64,4 +64,5 @@ floorplan-check-partition: partition-ci
 	$(PARTITION_FLOORPLAN_CHECK) --config tests/cases/floorplan_wrong_utilization.mk --expect-fail "utilization setting"
 
 # Landing check
-ci: model-test bench mutants partition-ci floorplan-check-partition early-partition early-top
+ci: model-test bench coverage mutants fourstate fourstate-bad-input partition-ci floorplan-check-partition early-partition \
+  early-top

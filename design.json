@@ -102,7 +102,7 @@
       "+test=resets_alone",
       "+test=resets_together",
       "+test=config",
-      "+test=lost"
+      "+test=lost", "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",

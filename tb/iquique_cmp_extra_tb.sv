@@ -168,7 +168,7 @@ module iquique_cmp_extra_tb;
 
   // ADC stimulus. Every partition gets one word per adc_clk cycle while
   // enabled, with the slot following the cycle.
-  typedef enum int {ADC_IDLE, ADC_RANDOM, ADC_ZERO, ADC_ZERO_EVEN} adc_mode_type;
+  typedef enum int {ADC_IDLE, ADC_RANDOM, ADC_ZERO, ADC_ZERO_EVEN, ADC_LARGE} adc_mode_type;
 
   adc_mode_type adc_mode;
   bit [PARTITIONS-1:0] adc_enabled;
@@ -197,6 +197,10 @@ module iquique_cmp_extra_tb;
       ADC_ZERO_EVEN: begin
         even = 10'd0;
         odd = 10'd1023;
+      end
+      ADC_LARGE: begin
+        even = 10'(source.below(1024));
+        odd = 10'(source.below(1024));
       end
       default: begin
         even = 10'd0;
@@ -535,11 +539,148 @@ module iquique_cmp_extra_tb;
     wait_uplink_quiet(2000.0, 20000.0);
   endtask
 
+  // Segments of one word at charge 0. A code-0 sample has a single bin, and
+  // on a context that has only seen zeros that bin leaves the range at
+  // 0x8000 or above, so it emits no bit. The flush alone then fills exactly
+  // one word and every segment ends on a word boundary. The packer must
+  // return the whole reservation of such a segment end, or its lanes run
+  // out of queue space and stall.
+  task automatic test_word_ends();
+    localparam int ENDS = 24;
+    int ends_before [STREAMS];
+    int words_before [STREAMS];
+    int seq_before [STREAMS];
+    longint samples;
+
+    power_on();
+    wait_context_init();
+    clear_driven();
+    for (int k = 0; k < STREAMS; k++) begin
+      ends_before[k] = u_monitor.end_packets[k];
+      words_before[k] = u_monitor.data_count(k);
+    end
+
+    note($sformatf("word_ends: %0d segments of one word at charge 0", ENDS));
+    for (int s = 0; s < ENDS; s++) begin
+      @(negedge adc_clk);
+      adc_mode = ADC_ZERO;
+      @(negedge adc_clk);
+      adc_mode = ADC_IDLE;
+      #(1000.0);
+      if (s % 8 == 7) note($sformatf("word_ends: %0d segments driven", s + 1));
+    end
+    wait_drained(20000.0);
+    wait_uplink_quiet(2000.0, 20000.0);
+    for (int k = 0; k < STREAMS; k++) begin
+      if (u_monitor.end_packets[k] - ends_before[k] != ENDS)
+        fail($sformatf("word_ends: stream %0d sent %0d end packets for %0d segments", k,
+                       u_monitor.end_packets[k] - ends_before[k], ENDS));
+      if (u_monitor.data_count(k) - words_before[k] != ENDS)
+        fail($sformatf("word_ends: stream %0d sent %0d data words for %0d one-word segments", k,
+                       u_monitor.data_count(k) - words_before[k], ENDS));
+    end
+
+    // The lanes must still code at full rate after the segment ends, and
+    // the numbering goes on from the last end packet
+    note("word_ends: a full-rate burst after the segment ends");
+    for (int k = 0; k < STREAMS; k++) seq_before[k] = u_monitor.end_seq[k];
+    for (int p = 0; p < PARTITIONS; p++) u_ahb.partition_write(p, CFG_CLEAR, 16'h0001);
+    clear_driven();
+    drive_words(ADC_RANDOM, 300);
+    wait_drained(20000.0);
+    wait_uplink_quiet(2000.0, 20000.0);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int lost;
+      read_samples(p, samples);
+      read_lost(p, lost);
+      if (lost != 0) fail($sformatf("word_ends: partition %0d lost %0d samples in a burst of 300 words", p, lost));
+      for (int lane = 0; lane < LANES; lane++) begin
+        int k;
+        k = p * LANES + lane;
+        if (u_monitor.end_seq[k] != int'((seq_before[k] + samples) & SEQ_MASK))
+          fail($sformatf("word_ends: stream %0d ends at seq %0d after %0d more samples from seq %0d", k,
+                         u_monitor.end_seq[k], samples, seq_before[k]));
+      end
+    end
+    check_idle_status("word_ends");
+  endtask
+
+  // CTRL.restart in the middle of heavy traffic, so that it cuts lane
+  // packets and frames short. The monitor holds every frame to its announced
+  // length and every stream to a restart packet after each restart.
+  task automatic test_restart_cut();
+    localparam int RESTARTS = 8;
+    int restarts_before [STREAMS];
+    realtime traffic_end;
+
+    power_on();
+    wait_context_init();
+    clear_driven();
+    for (int r = 0; r < RESTARTS; r++) begin
+      for (int k = 0; k < STREAMS; k++) restarts_before[k] = u_monitor.restart_packets[k];
+      traffic_end = $realtime + 400 * ADC_PERIOD;
+      fork
+        drive_words(ADC_RANDOM, 400);
+      join_none
+      #(3000.0 + 0.001 * source.below(5000000));
+      write_ctrl(4'hF, 1'b0, 2'd0, 1'b1);
+      note($sformatf("restart_cut: restart %0d of %0d written in traffic", r + 1, RESTARTS));
+      if ($realtime < traffic_end + 100.0) #(traffic_end + 100.0 - $realtime);
+      wait_context_init();
+      wait_drained(40000.0);
+      wait_uplink_quiet(2000.0, 40000.0);
+      for (int k = 0; k < STREAMS; k++)
+        if (u_monitor.restart_packets[k] <= restarts_before[k])
+          fail($sformatf("restart_cut: stream %0d sent no restart packet after restart %0d", k, r + 1));
+    end
+    check_idle_status("restart_cut");
+  endtask
+
+  // A bins-coded count past bit 20. Full-scale samples into partition 0
+  // alone keep its burst buffer above the level 3 falling threshold, so
+  // both lanes code a bin in every cycle that a bin waits, and the two
+  // counters must agree.
+  task automatic test_long_count();
+    localparam int WORDS = 372000;
+    logic [31:0] coded;
+    logic [31:0] waiting;
+    int lost;
+
+    power_on();
+    wait_context_init();
+    clear_driven();
+    adc_enabled = 4'b0001;
+    u_ahb.partition_write(0, CFG_CLEAR, 16'h0001);
+    note($sformatf("long_count: %0d full-scale words into partition 0", WORDS));
+    fork
+      drive_words(ADC_LARGE, WORDS);
+    join_none
+    for (int i = 0; i < 10; i++) begin
+      #(WORDS * ADC_PERIOD / 10.0);
+      u_ahb.partition_counter(0, lane_waiting_address(0), waiting);
+      note($sformatf("long_count: lane 0 has had a bin waiting in %0d cycles", waiting));
+    end
+    #(200.0);
+    wait_drained(60000.0);
+    read_lost(0, lost);
+    if (lost != 0) fail($sformatf("long_count: partition 0 lost %0d samples", lost));
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_ahb.partition_counter(0, lane_bins_address(lane), coded);
+      u_ahb.partition_counter(0, lane_waiting_address(lane), waiting);
+      note($sformatf("long_count: lane %0d coded %0d bins in %0d cycles with a bin waiting", lane, coded, waiting));
+      if (waiting < 32'h0010_0000) fail($sformatf("long_count: lane %0d waited only %0d cycles, short of bit 20", lane, waiting));
+      if (coded > waiting || longint'(waiting - coded) * 1000 > longint'(waiting))
+        fail($sformatf("long_count: lane %0d coded %0d bins in %0d cycles with a bin waiting", lane, coded, waiting));
+    end
+    adc_enabled = '1;
+    wait_uplink_quiet(2000.0, 40000.0);
+  endtask
+
   // Watchdog and run selection
   initial begin
     realtime limit;
     #(0.5);
-    limit = 2000000.0;
+    limit = 12000000.0;
     fork
       begin
         #(limit);
@@ -552,6 +693,9 @@ module iquique_cmp_extra_tb;
       "segments": test_segments();
       "fill": test_fill();
       "halves": test_halves();
+      "word_ends": test_word_ends();
+      "restart_cut": test_restart_cut();
+      "long_count": test_long_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s done, %0d uplink words checked", test_name, u_monitor.words_seen));

@@ -14,6 +14,7 @@ module iquique_cmp_tb;
 
   // Data-phase wait states allowed for one access
   realtime core_period;
+  realtime link_period = LINK_PERIOD;
   string test_name;
   string cases_folder;
   random_source source;
@@ -170,7 +171,7 @@ module iquique_cmp_tb;
     link_clk = 1'b0;
     #1;
     #(link_phase);
-    forever #(LINK_PERIOD / 2.0) link_clk = ~link_clk;
+    forever #(link_period / 2.0) link_clk = ~link_clk;
   end
 
   initial begin
@@ -323,6 +324,17 @@ module iquique_cmp_tb;
         end
         fail("partitions did not read every sample that was driven");
       end
+    end
+  endtask
+
+  // An empty burst buffer brings fill_level back to 0, and an idle partition is not busy
+  task automatic check_idle_status(input string what);
+    logic [15:0] status;
+    #(2000.0);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      u_ahb.partition_read(p, CFG_STATUS, status);
+      if (status[7:6] != 2'd0) fail($sformatf("%s: partition %0d fill_level %0d with its burst buffer empty", what, p, status[7:6]));
+      if (status[15]) fail($sformatf("%s: partition %0d reports busy while idle", what, p));
     end
   endtask
 
@@ -528,6 +540,7 @@ module iquique_cmp_tb;
     logic [31:0] bins_coded [STREAMS];
     logic [31:0] waiting [STREAMS];
     int max_fill [PARTITIONS];
+    bit busy_seen [PARTITIONS];
     realtime drained_at [PARTITIONS];
     realtime play_start;
     realtime play_end;
@@ -549,7 +562,10 @@ module iquique_cmp_tb;
     u_ahb.read_ok(REG_WORDS_WRITTEN, written_before);
     words_before = u_monitor.words_seen;
     u_adc.clear_counts();
-    for (int p = 0; p < PARTITIONS; p++) max_fill[p] = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      max_fill[p] = 0;
+      busy_seen[p] = 1'b0;
+    end
 
     // Play at full occupancy and watch the fill levels rise
     @(posedge adc_clk);
@@ -561,6 +577,7 @@ module iquique_cmp_tb;
       logic [15:0] status;
       u_ahb.partition_read(status_index % PARTITIONS, CFG_STATUS, status);
       if (int'(status[7:6]) > max_fill[status_index % PARTITIONS]) max_fill[status_index % PARTITIONS] = int'(status[7:6]);
+      if (status[15]) busy_seen[status_index % PARTITIONS] = 1'b1;
       status_index++;
       if (status_index % 64 == 0) note($sformatf("workload: %0d of %0d lines driven", u_adc.play_index, u_adc.line_count));
     end
@@ -583,6 +600,7 @@ module iquique_cmp_tb;
       fail($sformatf("WORDS_WRITTEN grew by %0d, but the uplink sent %0d 16-bit words", written_after - written_before,
                      u_monitor.words_seen - words_before));
     check_end_seq(samples);
+    check_idle_status("workload");
 
     // Figures
     slowest_msps = 1.0e9;
@@ -591,6 +609,7 @@ module iquique_cmp_tb;
     drain_us = 0.0;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (max_fill[p] == 0) fail($sformatf("workload: fill_level of partition %0d never rose", p));
+      if (!busy_seen[p]) fail($sformatf("workload: partition %0d never reported busy", p));
       msps = real'(samples[p]) / ((play_end - play_start) / 1000.0);
       if (msps < slowest_msps) slowest_msps = msps;
       lost_total += lost[p];
@@ -689,6 +708,66 @@ module iquique_cmp_tb;
     check_end_seq(samples);
     u_ahb.read_ok(REG_RATE_STATUS, status);
     if (status[26:16] != 0 || status[1:0] != 0) fail($sformatf("levels: RATE_STATUS 0x%08h after the drain", status));
+    check_idle_status("levels");
+  endtask
+
+  // A slow serializer fills the output buffer, and back pressure must reach
+  // the lanes without breaking a stream or losing a sample unaccounted
+  task automatic test_backpressure();
+    logic [31:0] status;
+    logic [31:0] written_before;
+    logic [31:0] written_after;
+    longint words_before;
+    longint samples [PARTITIONS];
+    realtime drained_at [PARTITIONS];
+    realtime stop_at;
+    int most;
+    int lost;
+    int lost_total;
+
+    power_on();
+    wait_context_init();
+    clear_partition_counters();
+    u_ahb.read_ok(REG_WORDS_WRITTEN, written_before);
+    words_before = u_monitor.words_seen;
+    u_adc.clear_counts();
+    u_adc.large_chance = 256;
+    for (int p = 0; p < PARTITIONS; p++) u_adc.valid_chance[p] = 256;
+    link_period = 500.0;
+    write_ctrl(4'hF, 1'b1, 2'd0, 1'b0);
+    u_adc.start_random();
+    note("backpressure: full-rate traffic at level 0 with link_clk slowed to 2 MHz");
+    most = 0;
+    stop_at = $realtime + 80000.0;
+    while ($realtime < stop_at) begin
+      u_ahb.read_ok(REG_RATE_STATUS, status);
+      if (int'(status[26:16]) > 1024) fail($sformatf("backpressure: RATE_STATUS occ %0d", status[26:16]));
+      if (int'(status[26:16]) > most) most = int'(status[26:16]);
+    end
+    u_adc.stop();
+    note($sformatf("backpressure: output buffer occupancy up to %0d words", most));
+    if (most < 1024) fail("backpressure: the output buffer never filled");
+    #(20000.0);
+    link_period = LINK_PERIOD;
+    write_ctrl(4'hF, 1'b0, 2'd0, 1'b0);
+
+    wait_partitions_drained(60000.0, drained_at);
+    lost_total = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_samples(p, samples[p]);
+      read_lost(p, lost);
+      lost_total += lost;
+    end
+    wait_uplink_quiet(2000.0, 60000.0);
+    u_ahb.read_ok(REG_WORDS_WRITTEN, written_after);
+    if (2 * longint'(written_after - written_before) != u_monitor.words_seen - words_before)
+      fail($sformatf("backpressure: WORDS_WRITTEN grew by %0d, but the uplink sent %0d 16-bit words",
+                     written_after - written_before, u_monitor.words_seen - words_before));
+    check_end_seq(samples);
+    check_idle_status("backpressure");
+    u_ahb.read_ok(REG_RATE_STATUS, status);
+    if (status[26:16] != 0 || status[1:0] != 0) fail($sformatf("backpressure: RATE_STATUS 0x%08h after the drain", status));
+    note($sformatf("backpressure: %0d samples lost in all while the uplink was slow", lost_total));
   endtask
 
   task automatic test_config();
@@ -804,6 +883,7 @@ module iquique_cmp_tb;
       u_ahb.partition_read(p, CFG_STATUS, half);
       if (half[14:8] != 0 || half[3:0] != 0) fail($sformatf("config: partition %0d status 0x%04h has reserved bits set", p, half));
       if (half[7:4] != 0) fail($sformatf("config: partition %0d status 0x%04h shows a level while idle", p, half));
+      if (half[15]) fail($sformatf("config: partition %0d status 0x%04h shows busy while idle", p, half));
       for (int address = CFG_LOST; address <= CFG_CLEAR; address++) begin
         if (address == CFG_STATUS) continue;
         u_ahb.partition_read(p, address, half);
@@ -949,6 +1029,25 @@ module iquique_cmp_tb;
     end
     for (int i = 0; i < PARTITIONS; i++)
       if (previous[i] == 0) fail($sformatf("lost: partition %0d lost nothing while its lanes were held", i));
+
+    // With the lanes held and the ADC stopped, a full burst buffer holds
+    // exactly 512 words: every word driven is read, held or lost
+    write_ctrl(4'hF, 1'b0, 2'd0, 1'b1);
+    u_adc.stop();
+    #(600.0);
+    for (int i = 0; i < PARTITIONS; i++) begin
+      longint held;
+      longint again;
+      read_samples(i, samples[i]);
+      read_lost(i, value);
+      read_samples(i, again);
+      held = u_adc.words_driven[i] - value / 2 - again / 2;
+      if (again != samples[i]) fail($sformatf("lost: partition %0d read samples while its lanes were held", i));
+      if (held != BURST_WORDS)
+        fail($sformatf("lost: partition %0d drove %0d words, lost %0d samples and read %0d, so the full burst buffer holds %0d words",
+                       i, u_adc.words_driven[i], value, again, held));
+    end
+    note("lost: each full burst buffer holds 512 words");
     note($sformatf("lost: %0d reads of a moving lost count, last values %0d %0d %0d %0d", reads, previous[0],
                    previous[1], previous[2], previous[3]));
 
@@ -968,6 +1067,7 @@ module iquique_cmp_tb;
                        2 * u_adc.words_driven[i]));
     end
     wait_uplink_quiet(2000.0, 40000.0);
+    check_idle_status("lost");
 
     // The clear empties the count, and IRQ_STATUS clears once written
     for (int i = 0; i < PARTITIONS; i++) u_ahb.partition_write(i, CFG_CLEAR, 16'h0001);
@@ -980,6 +1080,35 @@ module iquique_cmp_tb;
     u_ahb.read_expect(REG_IRQ_STATUS, 32'h0000_0000, 32'h0000_000F);
     wait_hclk_cycles(2);
     if (irq !== 1'b0) fail("lost: irq stays high after the clear");
+
+    // New losses after the clear set IRQ_STATUS again
+    note("lost: a second overflow after the clear");
+    u_adc.start_random();
+    stop_at = $realtime + 16000.0;
+    next_restart = $realtime;
+    while ($realtime < stop_at) begin
+      if ($realtime >= next_restart) begin
+        write_ctrl(4'hF, 1'b0, 2'd0, 1'b1);
+        next_restart = $realtime + 3000.0;
+      end
+      #(500.0);
+    end
+    u_ahb.read_ok(REG_IRQ_STATUS, irq_status);
+    if (irq_status[3:0] != 4'hF) fail($sformatf("lost: IRQ_STATUS 0x%08h after losses that followed the clear", irq_status));
+    if (irq !== 1'b1) fail("lost: irq is not high after losses that followed the clear");
+
+    // An adc reset clears the lost count
+    adc_rst_n = 1'b0;
+    #(RESET_NS);
+    adc_rst_n = 1'b1;
+    #(1500.0);
+    u_adc.stop();
+    for (int i = 0; i < PARTITIONS; i++) begin
+      read_lost(i, value);
+      if (value != 0) fail($sformatf("lost: partition %0d lost count %0d after an adc reset", i, value));
+    end
+    wait_partitions_still(40000.0);
+    wait_uplink_quiet(2000.0, 40000.0);
   endtask
 
   // Background AHB traffic for the reset runs: every access is logged with
@@ -1352,6 +1481,13 @@ module iquique_cmp_tb;
       repeat (2) @(posedge hclk);
       u_ahb.read_expect(REG_ID, ID_VALUE, '1);
       wait_core_ready();
+      for (int i = 0; i < PARTITIONS; i++) begin
+        int p;
+        int lost;
+        p = (i + r) % PARTITIONS;
+        read_lost(p, lost);
+        if (lost != 0) fail($sformatf("resets: partition %0d lost count %0d straight after the resets", p, lost));
+      end
       u_ahb.read_expect(REG_CTRL, CTRL_RESET, '1);
       run_case("same_context", 2, 1'b0);
     end
@@ -1384,6 +1520,7 @@ module iquique_cmp_tb;
       "resets_alone": test_resets_alone();
       "resets_together": test_resets_together();
       "config": test_config();
+      "backpressure": test_backpressure();
       "lost": test_lost();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
