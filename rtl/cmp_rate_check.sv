@@ -3,6 +3,7 @@
 module cmp_rate_check (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic [10:0] write_pointer,
   input  logic [10:0] read_pointer_gray,
   input  logic [1:0]  level,
@@ -64,9 +65,12 @@ module cmp_rate_check (
     end
   end
 
-  // Check the level register and the ports one edge later
+  // Check the level register and the ports one edge later. The reset pin
+  // holds the check off as well, because a gate-level run can start with
+  // every flop at 1, which looks like an armed check out of reset until the
+  // synchronized reset has fallen.
   always_ff @(posedge clk) begin
-    if (rst_n && armed) begin
+    if (pin_rst_n && rst_n && armed) begin
       for (int k = 0; k < 3; k++) begin
         assert (!rise_seen[k] || level >= 2'(k + 1))
           else $error("level register below %0d one edge after a rising crossing", k + 1);

@@ -350,6 +350,7 @@ module iquique_cmp (
   cmp_rate_check u_rate_check (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .pin_rst_n         (core_rst_n),
     .write_pointer     (write_pointer),
     .read_pointer_gray (read_pointer_synced),
     .level             (rate_level),
