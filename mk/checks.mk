@@ -1,0 +1,129 @@
+# Flat timing, clock, TopMetal2 and top floorplan checks
+
+.PHONY: checks checks-bad-input checks-flat-timing checks-flat-timing-bad checks-clock-tree checks-clock-tree-bad \
+  checks-partition-clocks checks-partition-clocks-bad checks-tm2-spacing checks-tm2-spacing-bad checks-tm2-cases \
+  checks-top-utilization checks-top-utilization-bad checks-placed-top
+
+CHECKS_OUT ?= build/checks
+CHECKS_JOBS ?= 3
+CHECKS_THREADS ?= 3
+
+# Routed databases of both levels
+CHECKS_TOP_RESULTS ?= build/iquique_cmp/results/ihp-sg13g2/iquique_cmp/base
+CHECKS_PARTITION_RESULTS ?= build/cmp_partition/results/ihp-sg13g2/cmp_partition/eco
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
+CHECKS_TOP_SPEF ?= $(CHECKS_TOP_RESULTS)/6_final.spef
+CHECKS_TOP_GDS ?= $(CHECKS_TOP_RESULTS)/6_final.gds
+CHECKS_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
+CHECKS_PARTITION_NETLIST ?= $(CHECKS_PARTITION_RESULTS)/6_final.v
+CHECKS_PARTITION_SPEF ?= $(CHECKS_PARTITION_RESULTS)/6_final.spef
+
+# Liberty of the two corners, cells and SRAMs
+CHECKS_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECKS_SRAM_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CHECKS_SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+CHECKS_SLOW_LIBS ?= $(CHECKS_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(CHECKS_SRAMS),$(CHECKS_SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)
+CHECKS_FAST_LIBS ?= $(CHECKS_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(CHECKS_SRAMS),$(CHECKS_SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)
+
+# Constraints by mode
+CHECKS_TOP_FUNC_SDC ?= constraints/iquique_cmp/func.sdc
+CHECKS_TOP_SHIFT_SDC ?= constraints/iquique_cmp/shift.sdc
+CHECKS_PARTITION_FUNC_SDC ?= constraints/cmp_partition/func.sdc
+CHECKS_PARTITION_SHIFT_SDC ?= constraints/cmp_partition/shift.sdc
+
+# Test inputs of the bad-input targets
+CHECKS_TIGHT_SDC ?= tests/cases/flat_timing_tight.sdc
+CHECKS_LATE_BRANCH_SDC ?= tests/cases/flat_clocks_late_branch.sdc
+CHECKS_TM2_CASES ?= $(CHECKS_OUT)/tm2_cases
+CHECKS_TM2_BAD_GDS ?= $(CHECKS_TM2_CASES)/tm2_spacing_bad.gds
+CHECKS_TM2_NEAR_GDS ?= $(CHECKS_TM2_CASES)/tm2_spacing_near.gds
+
+# KLayout's Python and the kit's layer table
+CHECKS_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHECKS_KIT_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+checks: checks-flat-timing checks-clock-tree checks-partition-clocks checks-tm2-spacing checks-top-utilization
+
+checks-bad-input: checks-flat-timing-bad checks-clock-tree-bad checks-partition-clocks-bad checks-tm2-spacing-bad \
+  checks-top-utilization-bad
+
+# Flat setup and hold in both modes, setup at slow, hold at slow and fast
+CHECKS_FLAT_DESIGN = --partition-netlist $(CHECKS_PARTITION_NETLIST) --partition-spef $(CHECKS_PARTITION_SPEF) \
+  --top-netlist $(CHECKS_TOP_NETLIST) --top-spef $(CHECKS_TOP_SPEF)
+CHECKS_FLAT_TIMING = $(PYTHON) flow/checks/flat_timing.py $(CHECKS_FLAT_DESIGN) \
+  --slow-libs $(CHECKS_SLOW_LIBS) --fast-libs $(CHECKS_FAST_LIBS) --jobs $(CHECKS_JOBS) --threads 1
+
+checks-flat-timing:
+	$(CHECKS_FLAT_TIMING) --out $(CHECKS_OUT)/flat_timing \
+	  --mode func $(CHECKS_TOP_FUNC_SDC) $(CHECKS_PARTITION_FUNC_SDC) \
+	  --mode shift $(CHECKS_TOP_SHIFT_SDC) $(CHECKS_PARTITION_SHIFT_SDC)
+
+checks-flat-timing-bad:
+	$(CHECKS_FLAT_TIMING) --out $(CHECKS_OUT)/flat_timing_bad \
+	  --mode func $(CHECKS_TIGHT_SDC) $(CHECKS_PARTITION_FUNC_SDC) \
+	  --expect-fail "setup func slow hclk"
+
+# Clock arrivals at every sink, functional mode at the slow corner
+CHECKS_CLOCK_INPUTS = $(CHECKS_PARTITION_NETLIST) $(CHECKS_PARTITION_SPEF) $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF) \
+  $(CHECKS_SLOW_LIBS) $(CHECKS_PARTITION_FUNC_SDC) flow/checks/flat_clocks.py flow/checks/flat_clocks.tcl \
+  flow/checks/flat_load.tcl flow/checks/check_run.py
+CHECKS_CLOCK_DUMP = $(PYTHON) flow/checks/flat_clocks.py dump $(CHECKS_FLAT_DESIGN) --libs $(CHECKS_SLOW_LIBS) \
+  --partition-sdc $(CHECKS_PARTITION_FUNC_SDC) --threads $(CHECKS_THREADS)
+CHECKS_SINKS = $(CHECKS_OUT)/clocks/sinks_func_slow.txt
+CHECKS_BAD_SINKS = $(CHECKS_OUT)/clocks/sinks_late_branch.txt
+
+$(CHECKS_SINKS): $(CHECKS_CLOCK_INPUTS) $(CHECKS_TOP_FUNC_SDC)
+	$(CHECKS_CLOCK_DUMP) --top-sdc $(CHECKS_TOP_FUNC_SDC) --sinks $@
+
+$(CHECKS_BAD_SINKS): $(CHECKS_CLOCK_INPUTS) $(CHECKS_LATE_BRANCH_SDC) $(CHECKS_TOP_FUNC_SDC)
+	$(CHECKS_CLOCK_DUMP) --top-sdc $(CHECKS_LATE_BRANCH_SDC) --sinks $@
+
+checks-clock-tree: $(CHECKS_SINKS)
+	$(PYTHON) flow/checks/flat_clocks.py tree --sinks $<
+
+checks-clock-tree-bad: $(CHECKS_BAD_SINKS)
+	$(PYTHON) flow/checks/flat_clocks.py tree --sinks $< --expect-fail "insertion link_clk"
+
+checks-partition-clocks: $(CHECKS_SINKS)
+	$(PYTHON) flow/checks/flat_clocks.py partition --sinks $<
+
+checks-partition-clocks-bad: $(CHECKS_BAD_SINKS)
+	$(PYTHON) flow/checks/flat_clocks.py partition --sinks $< --expect-fail "budget u_partition2 adc_clk"
+
+# TopMetal2 spacing along wide lines, and its two generated layouts
+CHECKS_TM2 = $(CHECKS_KLAYOUT_PYTHON) flow/checks/tm2_spacing.py --layers $(CHECKS_KIT_LAYERS)
+
+checks-tm2-spacing:
+	$(CHECKS_TM2) --gds $(CHECKS_TOP_GDS)
+
+checks-tm2-spacing-bad: checks-tm2-cases
+	$(CHECKS_TM2) --gds $(CHECKS_TM2_BAD_GDS) --expect-fail "TopMetal2 wide spacing"
+	$(CHECKS_TM2) --gds $(CHECKS_TM2_NEAR_GDS)
+
+checks-tm2-cases:
+	mkdir -p $(CHECKS_TM2_CASES)
+	$(CHECKS_KLAYOUT_PYTHON) flow/checks/tm2_case.py --out $(CHECKS_TM2_CASES)
+
+# Utilization, channels and strips of the top, and a copy with a narrow
+# channel and a full south strip
+checks-top-utilization:
+	$(PYTHON) flow/checks/top_utilization.py --odb $(CHECKS_TOP_ODB)
+
+checks-top-utilization-bad:
+	$(PYTHON) flow/checks/top_utilization_case.py --odb $(CHECKS_TOP_ODB) --out $(CHECKS_OUT)/top_utilization_bad.odb
+	$(PYTHON) flow/checks/top_utilization.py --odb $(CHECKS_OUT)/top_utilization_bad.odb \
+	  --expect-fail "channel u_partition0 to u_partition1" "utilization south strip"
+
+# Netlist and estimated parasitics of a placed top, to run the flat checks
+# before the top is routed:
+#   make checks CHECKS_TOP_NETLIST=build/checks/placed/iquique_cmp.v CHECKS_TOP_SPEF=build/checks/placed/iquique_cmp.spef
+CHECKS_PLACED_ODB ?= $(CHECKS_TOP_RESULTS)/3_place.odb
+CHECKS_PARTITION_SLOW_LIB ?= build/cmp_partition/views/cmp_partition_slow.lib
+
+checks-placed-top:
+	mkdir -p $(CHECKS_OUT)/placed
+	CHECKS_PLACED_ODB=$(CHECKS_PLACED_ODB) CHECKS_PLACED_LIBS="$(CHECKS_SLOW_LIBS) $(CHECKS_PARTITION_SLOW_LIB)" \
+	  CHECKS_PLACED_OUT=$(CHECKS_OUT)/placed \
+	  openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/placed_top.tcl
