@@ -9,3 +9,4 @@ top_05,iquique_cmp,place,-2.137,-6.828,-2.738,0.098,n/a,106897,0.062,uncommitted
 part_03,cmp_partition,global route,-2.050,-2.188,-0.023,0,n/a,784628,0.576,uncommitted
 part_04,cmp_partition,route,0.762,0.000,0.006,0,0,785076,0.577,uncommitted
 top_06,iquique_cmp,place,0.973,0.000,-0.018,n/a,n/a,105852,0.061,fa99abe
+part_05,cmp_partition,route,0.765,0.000,0.066,0,0,788204,0.579,e71eff1

@@ -3,8 +3,8 @@ design = "designs/cmp_partition.json"
 
 [files]
 synth = "build/cmp_partition/results/ihp-sg13g2/cmp_partition/base/1_2_yosys.v"
-odb = "build/cmp_partition/results/ihp-sg13g2/cmp_partition/base/6_final.odb"
-gds = "build/cmp_partition/results/ihp-sg13g2/cmp_partition/base/6_final.gds"
+odb = "build/cmp_partition/results/ihp-sg13g2/cmp_partition/eco/6_final.odb"
+gds = "build/cmp_partition/results/ihp-sg13g2/cmp_partition/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -22,6 +22,27 @@ reason = "Scan chains are stitched in the flow, which rewires the scan ports, an
 what = "unread_input"
 names = ["test_mode"]
 reason = "The partition's resets arrive synchronized from the top, whose reset synchronizers take the test-mode bypass, so the partition has no use of its own for test_mode; the port is kept so that the hardened block carries the chip's full test interface."
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "The configuration bus carries 16-bit write data to every partition, and no partition register is wider than 10 bits, so synthesis keeps no use of the upper six bits."
+
+# Clock-domain crossings between adc_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.read_gray", "u_buffer.write_gray", "u_buffer.write_pointer[9]", "u_capture.lost_flag", "u_lost.acknowledge", "u_lost.request"]
+reason = "Burst-buffer pointers cross in Gray code, one two-flop synchronizer a bit (the top write bit is the Gray code's own top bit, which synthesis shares with the binary pointer); the lost flag is a level; the lost-count handshake's request and acknowledge are levels of a four-phase handshake."
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_reset_n", "core_reset_n"]
+reason = "Each side's reset reaches the other side only through a two-flop reset synchronizer in the burst buffer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lost.held_count", "u_lost.request_clear"]
+reason = "The adc side holds the lost count stable while the handshake's acknowledge is high, and the core side captures it only on the synchronized acknowledge; the clear request is held with the request, and the adc side reads it only on the synchronized request."
 
 [[mode]]
 name = "func"
@@ -62,7 +83,9 @@ load_ff = 10.0
 
 # Directed runs of the top around the partition, which the partition's bench
 # builds from the top's own RTL: lost count with the adc side in reset, idle
-# status, short segments, burst-buffer fill and drain, counter halves
+# status, short segments, burst-buffer fill and drain, counter halves,
+# segments that end on a word boundary, restarts that cut frames short, and
+# a bin count past bit 20
 [[extra_bench]]
 top = "iquique_cmp_extra_tb"
 files = [
@@ -85,4 +108,5 @@ files = [
   "tb/cmp_uplink_monitor.sv",
   "tb/iquique_cmp_extra_tb.sv",
 ]
-plusargs = ["+test=idle_gates", "+test=segments", "+test=fill", "+test=halves"]
+plusargs = ["+test=idle_gates", "+test=segments", "+test=fill", "+test=halves", "+test=word_ends", "+test=restart_cut",
+            "+test=long_count"]

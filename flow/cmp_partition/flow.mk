@@ -45,7 +45,7 @@ partition-synth:
 
 partition-floorplan: partition-synth
 	$(PARTITION_STAGE) $(PARTITION_STAMPS)/floorplan \
-	  --inputs $(PARTITION_STAMPS)/synth $(PARTITION_CONFIG) flow/common/scan_enable.tcl flow/common/tracks.tcl \
+	  --inputs $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/1_synth.sdc $(PARTITION_CONFIG) flow/common/scan_enable.tcl flow/common/tracks.tcl \
 	    flow/cmp_partition/fastroute.tcl flow/cmp_partition/macros.tcl flow/cmp_partition/pins.tcl \
 	    flow/cmp_partition/rows.tcl flow/cmp_partition/pdn.tcl \
 	  --facts $(PARTITION_FACTS) \
@@ -144,26 +144,48 @@ partition-gds: partition-final
 	  --facts $(PARTITION_FACTS) \
 	  -- $(PARTITION_ORFS) do-gds
 
+# Buffer the SRAM pins whose slew the routed layout puts near their limit,
+# in a flow variant of its own, and finish that variant
+PARTITION_ECO = $(PARTITION_WORK)/results/ihp-sg13g2/cmp_partition/eco
+PARTITION_ECO_ORFS = $(PARTITION_ORFS) FLOW_VARIANT=eco
+.PHONY: partition-eco partition-eco-run
+partition-eco: partition-gds
+	$(PARTITION_STAGE) $(PARTITION_STAMPS)/eco \
+	  --inputs $(PARTITION_STAMPS)/gds flow/common/eco_pin_buffers.tcl constraints/cmp_partition/func.sdc \
+	  --facts $(PARTITION_FACTS) \
+	  -- $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) partition-eco-run
+
+partition-eco-run:
+	mkdir -p $(PARTITION_ECO)
+	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/6_1_fill.sdc
+	cp $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/1_synth.sdc $(PARTITION_ECO)/
+	ECO_ODB=$(PARTITION_RESULTS)/6_final.odb ECO_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  ECO_SDC=constraints/cmp_partition/func.sdc ECO_LIBS="$(PARTITION_SLOW_LIBS)" ECO_SLEW_NS=0.45 \
+	  ECO_FASTROUTE=flow/cmp_partition/fastroute.tcl \
+	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" PLATFORM_DIR=$(PARTITION_PLATFORM) \
+	  ECO_OUT=$(PARTITION_ECO)/6_1_fill.odb $(PARTITION_OPENROAD) flow/common/eco_pin_buffers.tcl
+	$(PARTITION_ECO_ORFS) do-6_report do-gds
+
 # Abstract for the top: LEF and one Liberty per corner, each corner in a
 # session of its own
 PARTITION_VIEWS = $(PARTITION_WORK)/views
 PARTITION_TYP_LIBS = $(PARTITION_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(PARTITION_SRAMS),$(PARTITION_SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
 
-partition-views: partition-final partition-gds
+partition-views: partition-eco
 	$(PARTITION_STAGE) $(PARTITION_STAMPS)/views \
-	  --inputs $(PARTITION_STAMPS)/final $(PARTITION_STAMPS)/gds constraints/cmp_partition/func.sdc \
+	  --inputs $(PARTITION_STAMPS)/eco constraints/cmp_partition/func.sdc \
 	    flow/common/views_abstract.tcl \
 	  --facts $(PARTITION_FACTS) \
 	  -- $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) partition-views-run
 
 .PHONY: partition-views-run
-partition_views = VIEWS_ODB=$(PARTITION_RESULTS)/6_final.odb VIEWS_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+partition_views = VIEWS_ODB=$(PARTITION_ECO)/6_final.odb VIEWS_SPEF=$(PARTITION_ECO)/6_final.spef \
   VIEWS_SDC=constraints/cmp_partition/func.sdc VIEWS_CORNER=$(1) VIEWS_LIBS="$(2)" VIEWS_OUT=$(PARTITION_VIEWS) \
   $(PARTITION_OPENROAD) flow/common/views_abstract.tcl
 partition-views-run:
 	mkdir -p $(PARTITION_VIEWS)
-	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/cmp_partition.gds
+	cp $(PARTITION_ECO)/6_final.gds $(PARTITION_VIEWS)/cmp_partition.gds
 	$(call partition_views,slow,$(PARTITION_SLOW_LIBS))
 	$(call partition_views,typ,$(PARTITION_TYP_LIBS))
 	$(call partition_views,fast,$(PARTITION_FAST_LIBS))
@@ -171,8 +193,9 @@ partition-views-run:
 # Report the clock tree and timing of one stage's database at the slow and
 # fast corners, with extracted parasitics once they exist
 PARTITION_REPORT_STAGE ?= 6_final
-PARTITION_REPORT_SPEF = $(wildcard $(PARTITION_RESULTS)/$(PARTITION_REPORT_STAGE).spef)
-partition_report = REPORT_ODB=$(PARTITION_RESULTS)/$(PARTITION_REPORT_STAGE).odb REPORT_SPEF=$(PARTITION_REPORT_SPEF) \
+PARTITION_REPORT_DIR ?= $(PARTITION_ECO)
+PARTITION_REPORT_SPEF = $(wildcard $(PARTITION_REPORT_DIR)/$(PARTITION_REPORT_STAGE).spef)
+partition_report = REPORT_ODB=$(PARTITION_REPORT_DIR)/$(PARTITION_REPORT_STAGE).odb REPORT_SPEF=$(PARTITION_REPORT_SPEF) \
   REPORT_SDC=constraints/cmp_partition/func.sdc REPORT_CORNER=$(1) REPORT_LIBS="$(2)" PLATFORM_DIR=$(PARTITION_PLATFORM) \
   REPORT_OUT=$(PARTITION_WORK)/$(PARTITION_REPORT_STAGE)_$(1).rpt $(PARTITION_OPENROAD) flow/cmp_partition/report_clock_timing.tcl
 

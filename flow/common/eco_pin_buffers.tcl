@@ -1,0 +1,127 @@
+# Pin buffer ECO on a routed database
+
+foreach name {ECO_ODB ECO_SDC ECO_SPEF ECO_LIBS ECO_OUT ECO_SLEW_NS ECO_FASTROUTE FILL_CELLS PLATFORM_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "eco_pin_buffers: FAIL $name is not set"
+    exit 1
+  }
+}
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+read_spef $::env(ECO_SPEF)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Find macro input pins whose slew is over a bound under their limit. The
+# extracted slew at sign-off's maximum RC ran 10% above the flow's on these
+# pins (run part_05), so the bound keeps a fifth of the SRAMs' 0.595 ns.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::env(ECO_SLEW_NS)} {
+      lappend pins [list $iterm $slew]
+    }
+  }
+}
+puts "eco_pin_buffers: [llength $pins] macro pins over $::env(ECO_SLEW_NS) ns"
+
+# Take the fill out, so that the new cells can be legalized
+remove_fillers
+source $::env(ECO_FASTROUTE)
+global_route -start_incremental
+
+# Put a buffer beside each pin, fed from the pin's old net
+set touched {}
+set count 0
+foreach entry $pins {
+  lassign $entry iterm slew
+  set old_net [$iterm getNet]
+  set name "eco_pin_buffer_$count"
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set new_net [odb::dbNet_create $block "${name}_out"]
+  $iterm disconnect
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} { $pin connect $old_net }
+    if {[$pin isOutputSignal]} { $pin connect $new_net }
+  }
+  $iterm connect $new_net
+  set box [$iterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  lappend touched $old_net $new_net
+  puts [format "eco_pin_buffers: %s/%s slew %.3f ns, buffer %s on %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $slew $name [$old_net getName]]
+  incr count
+}
+global_connect
+
+# Repair the capacitance, fanout and slew that the routed layout left, where
+# asked. Note each cell's master first, so that only new and resized cells
+# move below.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [string match eco_pin_buffer_* $name]} {
+    lappend moved $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
+    }
+  }
+}
+puts "eco_pin_buffers: [llength $moved] new or resized cells"
+
+# Legalize only the new and resized cells, with every other cell held in
+# place
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Reroute the touched nets and fill again
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the pins again with estimated parasitics on the new wires
+estimate_parasitics -global_routing
+foreach entry $pins {
+  lassign $entry iterm
+  set pin [sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  puts [format "eco_pin_buffers: %s now %.3f ns" [get_full_name $pin] \
+    [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+}
+write_db $::env(ECO_OUT)
+puts "eco_pin_buffers: wrote $::env(ECO_OUT)"
