@@ -66,3 +66,43 @@ floorplan-check-partition: partition-ci
 # Landing check
 ci: model-test bench coverage mutants fourstate fourstate-bad-input partition-ci floorplan-check-partition early-partition \
   early-top
+
+# Hand-off views of both levels: GDS, LEF, Liberty of each corner (a
+# session each), netlist, SPEF of the flow's extraction and the SDC of
+# both modes
+HANDOFF = build/handoff
+TOP_VIEWS = $(HANDOFF)/iquique_cmp
+TOP_ECO_RESULTS = build/iquique_cmp/results/ihp-sg13g2/iquique_cmp/eco
+PARTITION_ECO_RESULTS = build/cmp_partition/results/ihp-sg13g2/cmp_partition/eco
+TOP_VIEW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+TOP_VIEW_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+top_views = VIEWS_ODB=$(TOP_ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+  VIEWS_SDC=constraints/iquique_cmp/func.sdc VIEWS_CORNER=$(1) VIEWS_OUT=$(TOP_VIEWS) \
+  VIEWS_LIBS="$(TOP_VIEW_PLATFORM)/sg13g2_stdcell_$(2).lib $(TOP_VIEW_SRAM)_$(3).lib build/cmp_partition/views/cmp_partition_$(1).lib" \
+  openroad -no_init -no_splash -threads 4 -exit flow/common/views_abstract.tcl
+
+.PHONY: handoff signoff
+handoff: partition-views top-eco
+	mkdir -p $(HANDOFF)/cmp_partition $(TOP_VIEWS)
+	cp build/cmp_partition/views/cmp_partition.lef build/cmp_partition/views/cmp_partition.gds \
+	  build/cmp_partition/views/cmp_partition_*.lib $(HANDOFF)/cmp_partition/
+	cp $(PARTITION_ECO_RESULTS)/6_final.v $(HANDOFF)/cmp_partition/cmp_partition.v
+	cp $(PARTITION_ECO_RESULTS)/6_final.spef $(HANDOFF)/cmp_partition/cmp_partition.spef
+	cp constraints/cmp_partition/func.sdc $(HANDOFF)/cmp_partition/cmp_partition_func.sdc
+	cp constraints/cmp_partition/shift.sdc $(HANDOFF)/cmp_partition/cmp_partition_shift.sdc
+	$(call top_views,slow,slow_1p08V_125C,slow_1p08V_125C)
+	$(call top_views,typ,typ_1p20V_25C,typ_1p20V_25C)
+	$(call top_views,fast,fast_1p32V_m40C,fast_1p32V_m55C)
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/iquique_cmp.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/iquique_cmp.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/iquique_cmp.spef
+	cp constraints/iquique_cmp/func.sdc $(TOP_VIEWS)/iquique_cmp_func.sdc
+	cp constraints/iquique_cmp/shift.sdc $(TOP_VIEWS)/iquique_cmp_shift.sdc
+
+# Every level from the committed files to GDS, the hand-off views, the
+# sign-off runs and the project's own checks
+signoff: handoff
+	signoff run signoff/cmp_partition.toml
+	signoff run signoff/iquique_cmp.toml
+	$(MAKE) scan-flush-partition scan-flush-top scan-flush-bad-input
+	$(MAKE) checks checks-bad-input fourstate fourstate-bad-input

@@ -145,6 +145,36 @@ trunk's insertion. The other three branches are padded to its arrival, so
 that the four partition clock pins lie within 150 ps of each other.
 ``link_clk`` and ``hclk`` only reach the column.
 
+The flow lays the trunks itself before the tree is built
+(``flow/iquique_cmp/clock_trunk.tcl``):
+
+#. A ``sg13g2_buf_16`` beside each of the ``core_clk`` and ``adc_clk`` pins
+   drives the root net.
+#. Each partition's regional gate drives a chain of ``sg13g2_buf_8``, one
+   every 700 um. The chain runs east through the gap between the output
+   buffers, north up the channel east of the column and along the middle
+   of the north strip, and drops to the partition's ``core_clk`` pin. The
+   ``adc_clk`` chains run from the port along the middle of the south
+   strip.
+#. The earliest branch gets a delay cell or buffer at its start, one at a
+   time, until the four pins of a clock lie within 30 ps or no cell fits
+   the gap. Arrivals are estimated with Metal5's resistance and
+   capacitance, the layer that the long horizontal runs take.
+#. Every other load of a root net moves behind a tap buffer next to the
+   gates. The tree builder then builds trees from the taps, from
+   ``link_clk`` and ``hclk``, and from every clock gate below them, and
+   leaves the trunks as laid.
+#. After the tree (``flow/iquique_cmp/clock_balance.tcl``), delay cells
+   go in front of each tap until the top's own registers arrive with the
+   partitions' registers. The target is the mean arrival at the four
+   partition pins plus the partition's mean register arrival behind its
+   pin, which the partition's views record for each clock
+   (``cmp_partition_slow_latency.txt``).
+
+The output buffers' SRAM clock pins are taken off the tree while it is
+built and then hang on a buffer of their own beside a leaf of the register
+tree, as in the partition.
+
 Power grid
 ----------
 

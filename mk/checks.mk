@@ -9,7 +9,7 @@ CHECKS_JOBS ?= 3
 CHECKS_THREADS ?= 3
 
 # Routed databases of both levels
-CHECKS_TOP_RESULTS ?= build/iquique_cmp/results/ihp-sg13g2/iquique_cmp/base
+CHECKS_TOP_RESULTS ?= build/iquique_cmp/results/ihp-sg13g2/iquique_cmp/eco
 CHECKS_PARTITION_RESULTS ?= build/cmp_partition/results/ihp-sg13g2/cmp_partition/eco
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP_RESULTS)/6_final.spef

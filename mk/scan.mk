@@ -3,7 +3,7 @@
 .PHONY: scan-flush-partition scan-flush-top scan-flush-bad-input
 
 SCAN_PARTITION_NETLIST ?= build/cmp_partition/results/ihp-sg13g2/cmp_partition/eco/6_final.v
-SCAN_TOP_NETLIST ?= build/iquique_cmp/results/ihp-sg13g2/iquique_cmp/base/6_final.v
+SCAN_TOP_NETLIST ?= build/iquique_cmp/results/ihp-sg13g2/iquique_cmp/eco/6_final.v
 SCAN_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_FLUSH_OUT ?= build/scan_flush
 SCAN_JOBS ?= 3

@@ -1,6 +1,7 @@
 # Top sinks against the partitions
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # Read the partition's mean register arrival behind its clock pins
@@ -19,46 +20,104 @@ proc sta_pin {iterm} {
   sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Give the mean late arrival at the top's own register clock pins of a clock
-proc top_mean_arrival {clock_name} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    if {[string match u_partition* [get_full_name $pin]]} continue
-    if {$clock_name ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+proc is_clock_gate {inst} { string match *gcp* [[$inst getMaster] getName] }
+
+proc is_clock_buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}
 }
 
-# Give the mean arrival at the four partitions' pins of a clock
-proc partition_pin_arrival {pin_name} {
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "cmp_partition"} continue
-    lappend arrivals [get_property [sta_pin [$inst findITerm $pin_name]] arrival_max_rise]
+# List the sinks below an output pin, each with the first clock gate on its
+# way there ("" when there is none)
+proc sinks_below {output} {
+  set sinks {}
+  set queue [list [list [$output getNet] ""]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net gate
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_clock_gate $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$gate eq "" ? $inst : $gate}]]
+      } elseif {[is_clock_buffer $inst]} {
+        lappend queue [list [[output_iterm $inst] getNet] $gate]
+      } else {
+        lappend sinks [list $iterm $gate]
+      }
+    }
   }
-  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+  return $sinks
 }
 
-# Delay each tap until the top's sinks arrive with the partitions' registers.
-# The top's tree is shallower than the trunk and the partition's own tree
-# together, so the cells go between the port buffer and the tap.
-foreach {clock_name tap_name} $::trunk_taps {
-  set tap_driver [[output_iterm_of_net [$block findNet $tap_name]] getInst]
-  set tap_input [input_iterm $tap_driver]
-  lassign [$tap_driver getLocation] x y
-  set x [expr {$x / double([$block getDbUnitsPerMicron])}]
-  set y [expr {$y / double([$block getDbUnitsPerMicron])}]
-  set target [expr {[partition_pin_arrival $clock_name] + [dict get $partition_latency $clock_name]}]
-  set probe [lindex [lmap iterm [[$block findNet $tap_name] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-  for {set round 0} {$round < 100} {incr round} {
+proc mean_arrival {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [pin_arrival [lindex $sink 0]]}]
+  }
+  expr {$total / [llength $sinks]}
+}
+
+# Delay an input until the mean arrival of some sinks reaches a target
+proc delay_to {input sinks target} {
+  set inst [$input getInst]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron]) - 2.0}]
+  set y [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set cells 0
+  for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
-    set mean [top_mean_arrival $clock_name]
-    if {$mean >= $target - 0.05} break
-    if {![pad_input $tap_input [expr {$target - $mean}] [expr {$x - 2.0}] $y $probe]} break
+    set mean [mean_arrival $sinks]
+    if {$mean >= $target - 0.03} break
+    if {![pad_input $input [expr {$target - $mean}] $x $y [lindex $sinks 0 0]]} break
+    incr cells
   }
-  puts [format "clock_balance: %s top mean arrival %.3f ns, partition registers %.3f ns, %d delay cells" \
-    $clock_name $mean $target $round]
+  return [list $mean $cells]
+}
+
+# Balance every point that the trunk script left: first the gated groups
+# below it against its latest group, then the whole point against the
+# partitions' registers, the mean arrival at the partition pins plus the
+# partition's own mean register arrival
+estimate_parasitics -placement
+foreach point $::balance_points {
+  lassign $point clock_name inst pin_name
+  set input [$inst findITerm $pin_name]
+  set sinks [sinks_below [output_iterm $inst]]
+  if {![llength $sinks]} {
+    error "clock_balance: no sink below [$inst getName]"
+  }
+
+  # Group the sinks by their first clock gate
+  set groups [dict create]
+  foreach sink $sinks {
+    dict lappend groups [lindex $sink 1] $sink
+  }
+  set latest 0.0
+  dict for {gate members} $groups {
+    set latest [expr {max($latest, [mean_arrival $members])}]
+  }
+  set padded 0
+  dict for {gate members} $groups {
+    if {$gate eq ""} continue
+    lassign [delay_to [$gate findITerm CLK] $members $latest] mean cells
+    incr padded $cells
+  }
+
+  # Bring the whole point to the partitions' registers
+  set pins {}
+  foreach inst_partition [$block getInsts] {
+    if {[[$inst_partition getMaster] getName] eq "cmp_partition"} {
+      lappend pins [list [$inst_partition findITerm $clock_name] ""]
+    }
+  }
+  set target [expr {[mean_arrival $pins] + [dict get $partition_latency $clock_name]}]
+  lassign [delay_to $input $sinks $target] mean cells
+  set spread [expr {[tcl::mathfunc::max {*}[lmap sink $sinks { pin_arrival [lindex $sink 0] }]] -
+                    [tcl::mathfunc::min {*}[lmap sink $sinks { pin_arrival [lindex $sink 0] }]]}]
+  puts [format "clock_balance: %s below %s: %d sinks in %d groups, %d delay cells in the groups and %d at the point, mean %.3f ns against %.3f ns, spread %.3f ns" \
+    $clock_name [$inst getName] [llength $sinks] [dict size $groups] $padded $cells $mean $target $spread]
 }
 
 # Repair timing with the SRAMs back on the tree

@@ -208,7 +208,19 @@ foreach partition $partitions {
   puts "clock_trunk: core_clk branch to [$partition getName] from [$gate getName]"
 }
 
-# Move the top's own core_clk sinks behind a tap beside the regional gates
+# Keep the other regional gates on the root too, each with its own delay
+# after the tree, and move the top's remaining core_clk sinks behind a tap
+# beside the gates
+set regional_gates {}
+foreach iterm [$core_root getITerms] {
+  set inst [$iterm getInst]
+  if {[string match *gcp* [[$inst getMaster] getName]] && [string match u_clock_control.* [$inst getName]]
+      && [lsearch -exact $regional_clock_pins $iterm] < 0} {
+    lappend regional_clock_pins $iterm
+    lappend regional_gates $inst
+    puts "clock_trunk: [$inst getName] stays on the core_clk root"
+  }
+}
 set core_tap [split_top_sinks $core_root $regional_clock_pins 20.0 [expr {$start_y + 12.0}]]
 
 # Lay the adc_clk branches from the port along the south strip
@@ -228,7 +240,32 @@ foreach partition $partitions {
   lappend adc_branches [list $first $sink $port_x [expr {$south_y + 4.0}]]
   puts "clock_trunk: adc_clk branch to [$partition getName]"
 }
-set adc_tap [split_top_sinks $adc_root $adc_first [expr {$port_x + 10.0}] [expr {$south_y + 8.0}]]
+# Carry the top's own adc_clk sinks, which sit in the north strip, up the
+# channel next to the port to a tap in the strip, since the tree builder
+# can place no buffer over the partitions
+set adc_loads {}
+foreach iterm [$adc_root getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $adc_first $iterm] < 0} { lappend adc_loads $iterm }
+}
+foreach iterm $adc_loads { $iterm disconnect }
+set adc_channel_x [expr {$::partition_x0 + 2 * $::partition_pitch - $::channel_width / 2.0}]
+set adc_path [list [list $adc_channel_x $south_y] [list $adc_channel_x $strip_y]]
+set net $adc_root
+lassign [lindex $adc_path 0] x y
+foreach point $adc_path {
+  lassign $point next_x next_y
+  set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set net [add_stage $::trunk_buffer $net [expr {$x + ($next_x - $x) * $step / double($steps)}] \
+      [expr {$y + ($next_y - $y) * $step / double($steps)}]]
+  }
+  set x $next_x
+  set y $next_y
+}
+foreach iterm $adc_loads { $iterm connect $net }
+set adc_tap $net
+puts "clock_trunk: [llength $adc_loads] top sinks of adc_clk moved to [$adc_tap getName] in the north strip"
 
 # Pad the branches of each clock to one arrival at the partition pins
 balance_branches $core_branches 0.03
@@ -254,9 +291,19 @@ proc clock_nets_below {net} {
   }
   return $found
 }
-set tree_nets [concat [clock_nets_below $core_tap] [clock_nets_below $adc_tap] \
+set regional_nets {}
+foreach gate $regional_gates {
+  set regional_nets [concat $regional_nets [clock_nets_below [[$gate findITerm GCLK] getNet]]]
+}
+set tree_nets [concat [clock_nets_below $core_tap] $regional_nets [clock_nets_below $adc_tap] \
   [clock_nets_below [[$block findBTerm link_clk] getNet]] [clock_nets_below [[$block findBTerm hclk] getNet]]]
 puts "clock_trunk: trees from [llength $tree_nets] nets"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -clk_nets [join $tree_nets " "]]
-set ::trunk_taps [list core_clk [$core_tap getName] adc_clk [$adc_tap getName]]
+# Note what clock_balance.tcl delays after the tree: each tap's driver and
+# each regional gate other than the partitions'
+set ::balance_points [list [list core_clk [[output_iterm_of_net $core_tap] getInst] A]]
+foreach gate $regional_gates {
+  lappend ::balance_points [list core_clk $gate CLK]
+}
+lappend ::balance_points [list adc_clk [[output_iterm_of_net $adc_tap] getInst] A]

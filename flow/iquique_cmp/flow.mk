@@ -7,7 +7,7 @@ TOP_WORK = build/iquique_cmp
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iquique_cmp/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CONFIG = flow/iquique_cmp/config.mk
-TOP_CORES = 4
+TOP_CORES = 8
 TOP_PARTITION ?= build/cmp_partition/views
 TOP_PARTITION_VIEWS = $(TOP_PARTITION)/cmp_partition.lef $(foreach corner,slow fast typ,$(TOP_PARTITION)/cmp_partition_$(corner).lib)
 TOP_RTL_FILES = $(foreach module,cmp_sync cmp_reset_sync cmp_clock_gate cmp_sram_512x32 cmp_reset_control \
@@ -33,7 +33,7 @@ top-synth: partition-views
 
 top-floorplan: top-synth
 	$(TOP_STAGE) $(TOP_STAMPS)/floorplan \
-	  --inputs $(TOP_STAMPS)/synth $(TOP_CONFIG) flow/common/scan_enable.tcl flow/common/tracks.tcl \
+	  --inputs $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) flow/common/scan_enable.tcl flow/common/tracks.tcl \
 	    flow/iquique_cmp/outline.tcl flow/iquique_cmp/fastroute.tcl flow/iquique_cmp/pins.tcl \
 	    flow/iquique_cmp/macros.tcl flow/iquique_cmp/rows.tcl flow/iquique_cmp/pdn.tcl \
 	  --facts $(TOP_FACTS) \
@@ -109,3 +109,30 @@ top-gds: top-final
 	  --inputs $(TOP_STAMPS)/final $(TOP_BACKEND) $(TOP_PARTITION)/cmp_partition.gds \
 	  --facts $(TOP_FACTS) \
 	  -- $(TOP_ORFS) do-gds
+
+# Buffer the macro pins whose slew the routed layout puts near their limit
+# and repair what capacitance, fanout and slew the routed top still misses,
+# in a flow variant of its own, and finish that variant
+TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/iquique_cmp/eco
+TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SLOW_LIBS = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(TOP_PARTITION)/cmp_partition_slow.lib
+.PHONY: top-eco top-eco-run
+top-eco: top-gds
+	$(TOP_STAGE) $(TOP_STAMPS)/eco \
+	  --inputs $(TOP_STAMPS)/gds flow/common/eco_pin_buffers.tcl constraints/iquique_cmp/func.sdc \
+	  --facts $(TOP_FACTS) \
+	  -- $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) top-eco-run
+
+top-eco-run:
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO)/
+	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_SDC=constraints/iquique_cmp/func.sdc ECO_LIBS="$(TOP_SLOW_LIBS)" ECO_SLEW_NS=0.45 ECO_REPAIR_DESIGN=1 \
+	  ECO_FASTROUTE=flow/iquique_cmp/fastroute.tcl \
+	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" PLATFORM_DIR=$(TOP_PLATFORM) \
+	  ECO_OUT=$(TOP_ECO)/6_1_fill.odb env -u FLOW_SCAN_FREE openroad -no_init -no_splash -threads $(TOP_CORES) \
+	  -exit flow/common/eco_pin_buffers.tcl
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

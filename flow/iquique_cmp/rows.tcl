@@ -8,11 +8,14 @@ lassign [lmap value $::notch {expr {round($value * $dbu)}}] notch_x0 notch_y0 no
 # Cut the rows around the partitions and output buffers
 cut_rows -halo_width_x 4.8 -halo_width_y 3.78
 
-# Shorten every row that reaches into the notch to the column
+# Shorten every row that reaches into the notch to the column, and the row
+# under the notch too. That row's top rail would sit on the notch's edge,
+# where the TopMetal1 columns end without a via, and in run top_07 it was fed
+# from one cell far away (VSS at 1.13 V in the flow's IR analysis).
 set shortened 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_y0 || [$box xMax] <= $notch_x0} continue
+  if {[$box yMax] < $notch_y0 || [$box xMax] <= $notch_x0} continue
   set name [$row getName]
   set site [$row getSite]
   set origin [$row getOrigin]

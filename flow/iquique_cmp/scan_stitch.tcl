@@ -82,7 +82,20 @@ proc move_off_end {order} {
   error "scan_stitch: every flop of a chain is a synchronizer's first stage"
 }
 
-# Find the net that a port drives into the core, past its port buffer
+# Add a buffer beside a port, between two nets
+proc port_buffer {bterm input_net output_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_port_buffer_[$bterm getName]"]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  set box [$bterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  puts "scan_stitch: port buffer [$inst getName]"
+}
+
+# Find the net that a port drives into the core, past its port buffer. A
+# scan input that the RTL left unread has none, so give it one.
 proc port_load_net {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -92,9 +105,13 @@ proc port_load_net {bterm} {
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[lindex $loads 0] getInst] findITerm X]
-    set net [$net getNet]
+    return [$net getNet]
   }
-  return $net
+  foreach iterm $loads { $iterm disconnect }
+  set inside [odb::dbNet_create [ord::get_db_block] "[$bterm getName]_buffered"]
+  port_buffer $bterm $net $inside
+  foreach iterm $loads { $iterm connect $inside }
+  return $inside
 }
 
 # Hand scan_out its chain's last flop, in place of the tie that the RTL left
@@ -115,8 +132,16 @@ proc drive_port {bterm qnet} {
     $input connect $qnet
     set driver $tie_driver
   } else {
-    $bterm disconnect
-    $bterm connect $qnet
+    # Drive the port through a buffer of its own, since the chain's last Q
+    # also feeds the logic
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+      $bterm connect $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm disconnect }
+    }
+    port_buffer $bterm $qnet $net
   }
   if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
     set tie [$driver getInst]
