@@ -26,14 +26,18 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Function checks
+# Function checks. The top's bench, mutants and early run read a
+# configuration that takes the partition as a black box, so that they need
+# no partition views.
+TOP_CHECK_CONFIG = signoff/iquique_cmp_early.toml
+
 bench:
 	signoff run signoff/cmp_partition.toml --only lock,design,bench --out build/signoff/bench_partition
-	signoff run signoff/iquique_cmp.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run $(TOP_CHECK_CONFIG) --only lock,design,bench --out build/signoff/bench_top
 
 mutants:
 	signoff run signoff/cmp_partition.toml --only mutants --out build/signoff/mutants_partition
-	signoff run signoff/iquique_cmp.toml --only mutants --out build/signoff/mutants_top
+	signoff run $(TOP_CHECK_CONFIG) --only mutants --out build/signoff/mutants_top
 
 # Early sign-off on the partition placed by the CI flow
 PARTITION_GP_ODB = build/cmp_partition/results/ihp-sg13g2/cmp_partition/base/3_3_place_gp.odb
@@ -51,7 +55,7 @@ $(TOP_EARLY_NETLIST): $(TOP_RTL_FILES) $(PARTITION_DESIGN_FILES) flow/iquique_cm
 	  yosys -q -l build/ci/early_synth.log -c flow/iquique_cmp/early_synth.tcl
 
 early-top: $(TOP_EARLY_NETLIST)
-	signoff run signoff/iquique_cmp.toml --early $(TOP_EARLY_NETLIST) --out build/signoff/early_top
+	signoff run $(TOP_CHECK_CONFIG) --early $(TOP_EARLY_NETLIST) --out build/signoff/early_top
 
 # Floorplan and scan targets of the partition placed by the CI flow, and the
 # check seen failing on a settings file with the wrong utilization

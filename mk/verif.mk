@@ -3,7 +3,7 @@
 .PHONY: coverage fourstate fourstate-bad-input
 
 PARTITION_SIGNOFF ?= signoff/cmp_partition.toml
-TOP_SIGNOFF ?= signoff/iquique_cmp.toml
+TOP_SIGNOFF ?= signoff/iquique_cmp_early.toml
 COVERAGE_PARTITION_OUT ?= build/signoff/coverage_partition
 COVERAGE_TOP_OUT ?= build/signoff/coverage_top
 
