@@ -1,0 +1,19 @@
+name,figure,value
+cmp_partition,bench_cycles,15148
+cmp_partition,bench_drain_us,9.736
+cmp_partition,bench_lane_bins_per_cycle,1
+cmp_partition,bench_lost_samples,0
+cmp_partition,bench_partition_msps,80
+cmp_partition,cell_area_um2,460890
+cmp_partition,core_area_um2,1.36132e+06
+cmp_partition,die_area_um2,1.40623e+06
+cmp_partition,excepted_endpoints,304
+cmp_partition,exceptions,40
+cmp_partition,hold_slack_ns,0.061124
+cmp_partition,max_delays_ns,12
+cmp_partition,period_ns,8.5106
+cmp_partition,power_mw,22.1241
+cmp_partition,setup_slack_ns,0.729692
+cmp_partition,synth_cells,19124
+cmp_partition,timed_endpoints,16430
+cmp_partition,wire_length_um,1.14088e+06
