@@ -209,3 +209,13 @@ this project that checks the case. Results are in the README and in
 The coder lane's forwarding (same context on consecutive bins) and the fixed
 levels are not review findings. They are checked by the same_context,
 fixed_l0 and fixed_l3 runs.
+
+Open question
+-------------
+
+The interface says that the lost-count handshake runs without pause, but
+its core side runs on the partition's gated ``core_clk``. While a
+partition's gate is closed, its snapshot keeps the count from before the
+gate closed, so a read after an adc reset can return a stale count until
+the gate next opens. No run tests a read of the lost count with the gate
+closed, and the contract does not yet say which answer is right.

@@ -136,3 +136,19 @@ top-eco-run:
 	  ECO_OUT=$(TOP_ECO)/6_1_fill.odb env -u FLOW_SCAN_FREE openroad -no_init -no_splash -threads $(TOP_CORES) \
 	  -exit flow/common/eco_pin_buffers.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Write the supply feed points at the TopMetal2 strap ends for sign-off's IR
+# analysis (signoff/iquique_cmp.sources.toml, committed)
+.PHONY: top-power-sources
+top-power-sources: top-eco
+	SOURCES_ODB=$(TOP_ECO)/6_final.odb SOURCES_OUT=signoff/iquique_cmp.sources.toml \
+	  openroad -no_init -no_splash -exit flow/iquique_cmp/power_sources.tcl
+
+# Draw the routed top for the run records
+TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(TOP_PARTITION)/cmp_partition.lef
+TOP_IMAGE_DEF ?= $(TOP_ECO)/6_final.def
+.PHONY: top-image
+top-image:
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/iquique_cmp/picture.py \
+	  -rd def_file=$(TOP_IMAGE_DEF) -rd lefs="$(TOP_LEFS)" -rd png=$(TOP_WORK)/routed.png

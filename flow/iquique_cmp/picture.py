@@ -26,6 +26,8 @@ layout = view.active_cellview().layout()
 top = view.active_cellview().cell
 placed = db.Region()
 for instance in top.each_inst():
+    if instance.cell.name.startswith("sg13g2_fill"):
+        continue
     placed.insert(instance.bbox())
 top.shapes(layout.layer(db.LayerInfo("PLACED"))).insert(placed.merged())
 view.add_missing_layers()
