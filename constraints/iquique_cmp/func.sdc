@@ -129,27 +129,6 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 # Lost-sample and level 3 flags: no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [crossing_pins {u_ahb_slave.g_lost_sync*.first_stage*/D u_ahb_slave.u_level_max_sync.first_stage*/D}]
 
-# Partition reset pins. Each partition also brings its adc reset into
-# core_clk and its core reset into adc_clk through its own synchronizers,
-# and its abstract times those crossings against the other clock. They are
-# bounded from the top registers that drive the pins, found by tracing back.
-proc crossing_sources {pins} {
-  set sources [get_fanin -to $pins -startpoints_only -flat]
-  if {![llength $sources]} {
-    error "crossing_sources: nothing drives [llength $pins] pins"
-  }
-  return $sources
-}
-set adc_reset_sources [crossing_sources [crossing_pins {u_partition*/adc_rst_n}]]
-set core_reset_sources [crossing_sources [crossing_pins {u_partition*/core_rst_n}]]
-# Partition adc reset into core_clk, bounded like the other crossings
-set_max_delay $crossing_bound -ignore_clock_latency -from $adc_reset_sources -to [get_clocks core_clk]
-# Partition adc reset into core_clk: no hold check across asynchronous clocks
-set_false_path -hold -from $adc_reset_sources -to [get_clocks core_clk]
-# Partition core reset into adc_clk, bounded like the other crossings
-set_max_delay $crossing_bound -ignore_clock_latency -from $core_reset_sources -to [get_clocks adc_clk]
-# Partition core reset into adc_clk: no hold check across asynchronous clocks
-set_false_path -hold -from $core_reset_sources -to [get_clocks adc_clk]
 
 # Reset pins, asynchronous, into the first stage of each reset synchronizer
 set reset_ports [get_ports {core_rst_n adc_rst_n link_rst_n hresetn}]

@@ -6,16 +6,40 @@ foreach name {ECO_ODB ECO_SDC ECO_SPEF ECO_LIBS ECO_OUT ECO_SLEW_NS ECO_FASTROUT
     exit 1
   }
 }
-foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
+# Read one corner, or the slow and fast ones where hold is repaired too
+set two_corners [expr {[info exists ::env(ECO_FAST_LIBS)] && $::env(ECO_FAST_LIBS) ne ""}]
+if {$two_corners} {
+  define_corners slow fast
+  foreach lib $::env(ECO_LIBS) { read_liberty -corner slow $lib }
+  foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
+} else {
+  foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+  }
 }
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
-read_spef $::env(ECO_SPEF)
+if {$two_corners} {
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+} else {
+  read_spef $::env(ECO_SPEF)
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Note each cell's master, so that only new and resized cells move below
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Run the level's own steps on the extracted layout first
+if {[info exists ::env(ECO_FIRST_TCL)] && $::env(ECO_FIRST_TCL) ne ""} {
+  source $::env(ECO_FIRST_TCL)
+}
 
 # Find macro input pins whose slew is over a bound under their limit. The
 # extracted slew at sign-off's maximum RC ran 10% above the flow's on these
@@ -67,15 +91,15 @@ foreach entry $pins {
 global_connect
 
 # Repair the capacitance, fanout and slew that the routed layout left, where
-# asked. Note each cell's master first, so that only new and resized cells
-# move below.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# asked
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
+}
+if {[info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING)} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
 }
 set moved {}
 foreach inst [$block getInsts] {
@@ -84,7 +108,7 @@ foreach inst [$block getInsts] {
       || [string match eco_pin_buffer_* $name]} {
     lappend moved $inst
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} { lappend touched [$iterm getNet] }
     }
   }
 }
@@ -111,6 +135,16 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 detailed_route -verbose 0
+
+# Repair antennas on the rerouted nets, where asked, since long nets that
+# the ECO rerouted broke the rule again in top_09 (36 nets)
+if {[info exists ::env(ECO_ANTENNA)] && $::env(ECO_ANTENNA)} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    puts "eco_pin_buffers: antenna repair, round $round"
+    repair_antennas -ratio_margin 30
+    detailed_route -verbose 0
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

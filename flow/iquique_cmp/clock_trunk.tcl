@@ -271,6 +271,26 @@ puts "clock_trunk: [llength $adc_loads] top sinks of adc_clk moved to [$adc_tap 
 balance_branches $core_branches 0.03
 balance_branches $adc_branches 0.03
 
+# Put the platform's clock wire back for the tree builder, which sizes its
+# leaves by it. With Metal5's it left leaves of the top's sparse sinks at
+# 335 ps of slew at typical in top_09.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Buffer each other regional gate's output, since a gate of drive 1 cannot
+# take the root of a tree (319 fF on the framer gate in top_09)
+set regional_roots {}
+foreach gate $regional_gates {
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  foreach iterm $loads { $iterm disconnect }
+  lassign [$gate getLocation] gate_x gate_y
+  set root [add_stage $::trunk_buffer $net [expr {$gate_x / double($dbu) + 12.0}] [expr {$gate_y / double($dbu)}]]
+  foreach iterm $loads { $iterm connect $root }
+  lappend regional_roots $root
+  puts "clock_trunk: [$gate getName] drives its tree through [[output_iterm_of_net $root] getInst]"
+}
+
 # Build trees from the taps and the other clock ports only, through every
 # clock gate below them, so that the trunks are left as laid
 proc clock_nets_below {net} {
@@ -292,8 +312,8 @@ proc clock_nets_below {net} {
   return $found
 }
 set regional_nets {}
-foreach gate $regional_gates {
-  set regional_nets [concat $regional_nets [clock_nets_below [[$gate findITerm GCLK] getNet]]]
+foreach root $regional_roots {
+  set regional_nets [concat $regional_nets [clock_nets_below $root]]
 }
 set tree_nets [concat [clock_nets_below $core_tap] $regional_nets [clock_nets_below $adc_tap] \
   [clock_nets_below [[$block findBTerm link_clk] getNet]] [clock_nets_below [[$block findBTerm hclk] getNet]]]

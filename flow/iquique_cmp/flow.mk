@@ -42,7 +42,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/place \
 	  --inputs $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/iquique_cmp/clock_root.tcl \
-	    flow/iquique_cmp/scan_stitch.tcl flow/common/repair_setup.tcl \
+	    flow/iquique_cmp/scan_stitch.tcl flow/iquique_cmp/repair_place.tcl flow/common/repair_setup.tcl \
 	  --facts $(TOP_FACTS) \
 	  -- $(TOP_ORFS) do-place
 
@@ -118,10 +118,14 @@ TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SLOW_LIBS = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(TOP_PARTITION)/cmp_partition_slow.lib
+TOP_FAST_LIBS = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(TOP_PARTITION)/cmp_partition_fast.lib
 .PHONY: top-eco top-eco-run
 top-eco: top-gds
 	$(TOP_STAGE) $(TOP_STAMPS)/eco \
-	  --inputs $(TOP_STAMPS)/gds flow/common/eco_pin_buffers.tcl constraints/iquique_cmp/func.sdc \
+	  --inputs $(TOP_STAMPS)/gds flow/common/eco_pin_buffers.tcl flow/iquique_cmp/eco_trunk.tcl \
+	    constraints/iquique_cmp/func.sdc \
 	  --facts $(TOP_FACTS) \
 	  -- $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) top-eco-run
 
@@ -130,7 +134,8 @@ top-eco-run:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO)/
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_SDC=constraints/iquique_cmp/func.sdc ECO_LIBS="$(TOP_SLOW_LIBS)" ECO_SLEW_NS=0.45 ECO_REPAIR_DESIGN=1 \
+	  ECO_SDC=constraints/iquique_cmp/func.sdc ECO_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  ECO_SLEW_NS=0.35 ECO_REPAIR_DESIGN=1 ECO_REPAIR_TIMING=1 ECO_ANTENNA=1 ECO_FIRST_TCL=flow/iquique_cmp/eco_trunk.tcl \
 	  ECO_FASTROUTE=flow/iquique_cmp/fastroute.tcl \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" PLATFORM_DIR=$(TOP_PLATFORM) \
 	  ECO_OUT=$(TOP_ECO)/6_1_fill.odb env -u FLOW_SCAN_FREE openroad -no_init -no_splash -threads $(TOP_CORES) \

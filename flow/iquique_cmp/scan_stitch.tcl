@@ -85,7 +85,8 @@ proc move_off_end {order} {
 # Add a buffer beside a port, between two nets
 proc port_buffer {bterm input_net output_net} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_port_buffer_[$bterm getName]"]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_port_buffer_$name"]
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $output_net
   set box [$bterm getBBox]
@@ -108,7 +109,7 @@ proc port_load_net {bterm} {
     return [$net getNet]
   }
   foreach iterm $loads { $iterm disconnect }
-  set inside [odb::dbNet_create [ord::get_db_block] "[$bterm getName]_buffered"]
+  set inside [odb::dbNet_create [ord::get_db_block] "[string map {[ _ ] {}} [$bterm getName]]_buffered"]
   port_buffer $bterm $net $inside
   foreach iterm $loads { $iterm connect $inside }
   return $inside
