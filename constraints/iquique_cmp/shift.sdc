@@ -131,9 +131,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 # Lost-sample and level 3 flags: no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [crossing_pins {u_ahb_slave.g_lost_sync*.first_stage*/D u_ahb_slave.u_level_max_sync.first_stage*/D}]
 
-# Reset pins, asynchronous, into the first stage of each reset synchronizer,
-# bounded as in functional mode
+# Reset pins into the first stage of each reset synchronizer: the pins are
+# asynchronous to every clock, and a synchronizer's first stage is there to
+# take them at any time, so no hold check. Setup keeps the shift budget.
 set reset_ports [get_ports {core_rst_n adc_rst_n link_rst_n hresetn}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to [crossing_pins {u_reset_control.*.first_stage*/D}]
-# Reset pins: asynchronous, so no hold check
 set_false_path -hold -from $reset_ports -to [crossing_pins {u_reset_control.*.first_stage*/D}]

@@ -36,6 +36,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Take the fill out, so that the new cells can be legalized, and start the
+# incremental routing before any edit, so that it routes every new net
+remove_fillers
+source $::env(ECO_FASTROUTE)
+global_route -start_incremental
+
 # Run the level's own steps on the extracted layout first
 if {[info exists ::env(ECO_FIRST_TCL)] && $::env(ECO_FIRST_TCL) ne ""} {
   source $::env(ECO_FIRST_TCL)
@@ -60,10 +66,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco_pin_buffers: [llength $pins] macro pins over $::env(ECO_SLEW_NS) ns"
 
-# Take the fill out, so that the new cells can be legalized
-remove_fillers
-source $::env(ECO_FASTROUTE)
-global_route -start_incremental
 
 # Put a buffer beside each pin, fed from the pin's old net
 set touched {}
@@ -99,6 +101,16 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
 if {[info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING)} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+}
+
+# Repair hold in a second mode too, read over the first, where asked. Hold
+# buffers go on paths that only that mode times, such as the reset bypass
+# and the scan paths of shift.
+if {[info exists ::env(ECO_HOLD_SDC)] && $::env(ECO_HOLD_SDC) ne ""} {
+  source $::env(ECO_HOLD_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   repair_timing -hold -hold_margin 0.05
 }
 set moved {}

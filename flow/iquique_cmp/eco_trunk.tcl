@@ -1,14 +1,28 @@
 # Trunk balance on the extracted top
 
 # Pad the early partition branches of core_clk and adc_clk at their start
-# until the four pin arrivals lie within 40 ps. The branches were balanced
-# before routing with Metal5's estimate, and the routed layout put the four
-# core_clk pins 370 ps apart (top_09).
+# until the four pin arrivals lie within 40 ps of their aim. The branches
+# were balanced before routing with Metal5's estimate, and the routed layout
+# put the four core_clk pins 370 ps apart (top_09).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc arrival_at {iterm} {
   expr {double([get_property [sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] arrival_max_rise])}
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "eco_trunk: [$inst getName] has no output"
+}
+
+proc output_iterm_of_root {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "eco_trunk: [$net getName] has no driver"
 }
 
 proc driver_of {net} {
@@ -34,6 +48,27 @@ proc branch_start {sink} {
   error "eco_trunk: no branch start above [[$sink getInst] getName]"
 }
 
+# Read the partition's mean register arrival behind its clock pins
+set stream [open $::env(ECO_PARTITION_LATENCY)]
+set partition_latency [dict create]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line] == 3} { dict set partition_latency [lindex $line 0] [lindex $line 1] }
+}
+close $stream
+
+# Give the mean arrival at the top's own registers of a clock
+proc top_register_mean {clock_name} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    if {[string match u_partition* [get_full_name $pin]]} continue
+    if {$clock_name ni [lmap other [get_property $pin clocks] {get_name $other}]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Aim every branch at the latest pin, or later where the top's own registers
+# arrive later than the partitions' would, so that the two meet
 set pad_masters [list sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1]
 set pad_count 0
 foreach pin_name {core_clk adc_clk} {
@@ -41,9 +76,12 @@ foreach pin_name {core_clk adc_clk} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "cmp_partition"} { lappend sinks [$inst findITerm $pin_name] }
   }
-  for {set round 0} {$round < 40} {incr round} {
+  set aim [expr {[top_register_mean $pin_name] - [dict get $partition_latency $pin_name]}]
+  puts [format "eco_trunk: %s top registers at %.3f ns, so the pins aim at %.3f ns or the latest pin" \
+    $pin_name [top_register_mean $pin_name] $aim]
+  for {set round 0} {$round < 60} {incr round} {
     set arrivals [lmap sink $sinks { arrival_at $sink }]
-    set latest [tcl::mathfunc::max {*}$arrivals]
+    set latest [expr {max([tcl::mathfunc::max {*}$arrivals], $aim)}]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     if {$latest - $earliest <= 0.04} break
     set sink [lindex $sinks [lsearch -exact $arrivals $earliest]]
@@ -83,3 +121,75 @@ foreach pin_name {core_clk adc_clk} {
   puts [format "eco_trunk: %s spread %.3f ns after %d rounds" $pin_name [expr {$latest - $earliest}] $round]
 }
 puts "eco_trunk: $pad_count pad cells"
+
+# Move the loads that the SRAM attach hung on a regional gate's own output
+# onto the root of its tree. A gate of drive 1 took the attach buffer's wire
+# across the column there (319.8 fF on the framer gate, top_11).
+foreach inst [$block getInsts] {
+  if {![string match *gcp* [[$inst getMaster] getName]] || ![string match u_clock_control.* [$inst getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set root ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clock_trunk_* [[$iterm getInst] getName]]} {
+      set root [[output_of [$iterm getInst]] getNet]
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {$root eq ""} continue
+
+  # Bring the tree's root buffer back beside its gate, where the trunk
+  # script put it. It was found 1.7 mm away, in the north strip, after the
+  # tree was built (top_11), so the framer's tree started far from its
+  # sinks. The stronger master marks it as a changed cell, which the ECO
+  # legalizes and reroutes.
+  set root_buffer [[output_iterm_of_root $root] getInst]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$root_buffer getLocation] buffer_x buffer_y
+  if {abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y) > 50 * $dbu} {
+    $root_buffer setLocation [expr {$gate_x + round(12 * $dbu)}] $gate_y
+    $root_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts [format "eco_trunk: %s back beside %s from %.0f um away" [$root_buffer getName] [$inst getName] \
+      [expr {(abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)) / double($dbu)}]]
+  }
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $root
+    puts "eco_trunk: [[$iterm getInst] getName] moved from [$inst getName] to [$root getName]"
+  }
+}
+
+# Buffer every partition output whose net spans more than 300 um, beside
+# the pin, so that the partition's own output cell drives only a short wire
+# (the configuration return from u_partition3 drove 164 fF, top_09)
+set output_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cmp_partition"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= 300.0} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_output_buffer_$output_count"]
+    set inside [odb::dbNet_create $block "eco_output_buffer_${output_count}_in"]
+    $iterm disconnect
+    $iterm connect $inside
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm X] connect $net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] + round(4 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr output_count
+  }
+}
+puts "eco_trunk: $output_count partition outputs buffered"

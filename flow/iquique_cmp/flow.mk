@@ -125,7 +125,7 @@ TOP_FAST_LIBS = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 top-eco: top-gds
 	$(TOP_STAGE) $(TOP_STAMPS)/eco \
 	  --inputs $(TOP_STAMPS)/gds flow/common/eco_pin_buffers.tcl flow/iquique_cmp/eco_trunk.tcl \
-	    constraints/iquique_cmp/func.sdc \
+	    constraints/iquique_cmp/func.sdc constraints/iquique_cmp/shift.sdc $(TOP_PARTITION)/cmp_partition_slow_latency.txt \
 	  --facts $(TOP_FACTS) \
 	  -- $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) top-eco-run
 
@@ -136,6 +136,8 @@ top-eco-run:
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_SDC=constraints/iquique_cmp/func.sdc ECO_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	  ECO_SLEW_NS=0.35 ECO_REPAIR_DESIGN=1 ECO_REPAIR_TIMING=1 ECO_ANTENNA=1 ECO_FIRST_TCL=flow/iquique_cmp/eco_trunk.tcl \
+	  ECO_PARTITION_LATENCY=$(TOP_PARTITION)/cmp_partition_slow_latency.txt \
+	  ECO_HOLD_SDC=constraints/iquique_cmp/shift.sdc \
 	  ECO_FASTROUTE=flow/iquique_cmp/fastroute.tcl \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" PLATFORM_DIR=$(TOP_PLATFORM) \
 	  ECO_OUT=$(TOP_ECO)/6_1_fill.odb env -u FLOW_SCAN_FREE openroad -no_init -no_splash -threads $(TOP_CORES) \
