@@ -18,13 +18,6 @@ proc output_of {inst} {
   error "eco_trunk: [$inst getName] has no output"
 }
 
-proc output_iterm_of_root {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  error "eco_trunk: [$net getName] has no driver"
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -121,45 +114,6 @@ foreach pin_name {core_clk adc_clk} {
   puts [format "eco_trunk: %s spread %.3f ns after %d rounds" $pin_name [expr {$latest - $earliest}] $round]
 }
 puts "eco_trunk: $pad_count pad cells"
-
-# Move the loads that the SRAM attach hung on a regional gate's own output
-# onto the root of its tree. A gate of drive 1 took the attach buffer's wire
-# across the column there (319.8 fF on the framer gate, top_11).
-foreach inst [$block getInsts] {
-  if {![string match *gcp* [[$inst getMaster] getName]] || ![string match u_clock_control.* [$inst getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  set root ""
-  set others {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[string match clock_trunk_* [[$iterm getInst] getName]]} {
-      set root [[output_of [$iterm getInst]] getNet]
-    } else {
-      lappend others $iterm
-    }
-  }
-  if {$root eq ""} continue
-
-  # Bring the tree's root buffer back beside its gate, where the trunk
-  # script put it. It was found 1.7 mm away, in the north strip, after the
-  # tree was built (top_11), so the framer's tree started far from its
-  # sinks. The stronger master marks it as a changed cell, which the ECO
-  # legalizes and reroutes.
-  set root_buffer [[output_iterm_of_root $root] getInst]
-  lassign [$inst getLocation] gate_x gate_y
-  lassign [$root_buffer getLocation] buffer_x buffer_y
-  if {abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y) > 50 * $dbu} {
-    $root_buffer setLocation [expr {$gate_x + round(12 * $dbu)}] $gate_y
-    $root_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-    puts [format "eco_trunk: %s back beside %s from %.0f um away" [$root_buffer getName] [$inst getName] \
-      [expr {(abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)) / double($dbu)}]]
-  }
-  foreach iterm $others {
-    $iterm disconnect
-    $iterm connect $root
-    puts "eco_trunk: [[$iterm getInst] getName] moved from [$inst getName] to [$root getName]"
-  }
-}
 
 # Buffer every partition output whose net spans more than 300 um, beside
 # the pin, so that the partition's own output cell drives only a short wire

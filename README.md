@@ -9,18 +9,21 @@ the top `iquique_cmp`, which holds the rate monitor, framer, two output
 buffers, the AHB-Lite register file and the regional core_clk gates. The
 target is IHP SG13G2 at 117.5 MHz with OpenROAD-flow-scripts.
 
-![cmp_partition after placement (run part_02)](runs/part_02.png)
+![The routed top, fill cells left out (run top_11)](runs/top_11.png)
 
-The design is **not signed off**. Both levels are placed within their timing
-targets (runs part_02 and top_06). The partition is routed with a GDS (run
-part_04), but its sign-off timing and grid checks fail, and the top is not
-routed yet (see Status).
+The design is **not signed off**. The partition passes its sign-off
+(`signoff run signoff/cmp_partition.toml` gives SIGNOFF PASS, run part_06).
+The top is routed with a GDS, and its sign-off run misses on four items,
+each listed in `signoff/pending` with its figure and cause (see Status).
 
 ## Targets and measured results
 
-Bench, mutant and early sign-off figures come from commit `be4f150` (the
-landing check on a clean clone). Flow figures come from the runs named in the
-last column, whose records in `runs/` say what they were built from.
+Bench, coverage and mutant figures come from the sign-off runs of the
+layouts named in the last column; the landing check repeats them at every
+commit. The layout figures come from commit `57bbea6` with the top's ECO
+script of the commit after it (runs part_06 and top_11, whose records in
+`runs/` say what they were built from). The die is 1,185.84 um square for
+the partition and 5,442.24 x 1,905.12 um for the top.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -28,46 +31,77 @@ last column, whose records in `runs/` say what they were built from.
 | lane bins per cycle | 1.0 | 1.000 | bench workload |
 | lost samples at full occupancy | 0 | 0 | bench workload |
 | rate change to every quantizer | 6 core cycles | RTL assertion (top side, to the partition ports) held in every bench run | bench levels |
-| mutants caught, cmp_partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | CI mutants |
-| mutants caught, iquique_cmp | 85% of 30, 70% of 20 | 24 of 30 (open), 20 of 20 | CI mutants |
-| partition core_clk setup, placed, slow corner | no worse than -0.43 ns | +0.162 ns | part_02 |
-| partition adc_clk setup, placed, slow corner | met | +6.917 ns | part_02 |
-| top core_clk setup, placed, slow corner | no worse than -0.43 ns | +0.973 ns | top_06 |
-| top link_clk, hclk, adc_clk setup, placed | met | +4.324, +3.168, +5.640 ns | top_06 |
-| partition starting utilization | 52% | 52.3% | CI floorplan check |
-| SRAMs | 14 | 14 | first synthesis |
-| cells (estimate 17,000 a partition, 80,000 in all) | | 18,512 a partition, 4,341 top, about 78,400 | first synthesis |
-| gated core_clk flops | at least 90% | 98.6% behind a regional gate (synthesis estimate) | top synthesis |
-| partition core_clk insertion and skew, slow corner | 2.2 ns and 0.35 ns (partition budget) | 1.469 to 1.763 ns, 0.295 ns | part_04 |
-| partition adc_clk insertion, slow corner | 1.8 ns (partition budget) | 0.950 to 1.051 ns | part_04 |
-| partition routed, flow extraction | setup and hold met | +0.762 ns setup (slow), +0.006 ns hold (fast), 0 DRC, 0 antenna | part_04 |
-| partition sign-off timing | pass | FAIL: hold -0.011 ns on two SRAM pins, 4 slews, 3 loads | part_04 |
-| block insertion delay, skew, trunk arrivals | 5.1/3.0 ns, 0.7 ns, 150 ps | not measured yet (top not routed) | |
-| static IR drop | 1.0% top + 1.0% partition | not measured yet | |
-| DRC and LVS decks, IR drop | clean, 1.0% + 1.0% | not run yet; the partition grid check fails | part_04 |
+| coverage, lines and branches | 90% | partition 100% and 98.65%, top 98.90% and 97.08% | CI coverage |
+| mutants caught, cmp_partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | part_06 |
+| mutants caught, iquique_cmp | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | top_11 |
+| SRAMs | 14 | 14 | synthesis |
+| cells (estimate 17,000 a partition, 80,000 in all) | | 19,124 a partition, 4,120 top (synthesis); 26,444 a partition placed and routed | part_06 |
+| partition sign-off, setup and hold | met | +0.730 ns, +0.061 ns | part_06 |
+| partition power, workload | | 22.1 mW | part_06 |
+| partition DRC, LVS, antenna, IR | clean, 1.0% | pass (kit's main and extra rules) | part_06 |
+| top sign-off, setup, func, slow | met | -0.166 ns at 4 endpoints (open) | top_11 |
+| top sign-off, hold | met | -0.079 ns at one shift endpoint (open) | top_11 |
+| core_clk insertion, any flop or SRAM pin | at most 5.1 ns | 3.525 to 4.055 ns | top_11, own check |
+| adc_clk insertion | at most 5.1 ns | 1.654 to 1.901 ns | top_11, own check |
+| link_clk, hclk insertion | at most 3.0 ns | 0.821 to 1.047, 0.895 to 1.014 ns | top_11, own check |
+| skew per domain, across partitions and top | at most 0.7 ns | core 0.530, adc 0.247, link 0.226, hclk 0.119 ns | top_11, own check |
+| core_clk trunk arrivals at the four partition pins | within 150 ps | 2.384 to 2.408 ns, 24 ps | top_11, own check |
+| partition budget in all four placements | 2.2 / 1.8 ns, 0.35 ns | core 1.345 to 1.579 ns, skew 0.232 ns; adc 0.752 to 0.854 ns, skew 0.102 ns; the same in all four | top_11, own check |
+| gated core_clk flops | at least 90% | 99.5% (15,679 of 15,750) | top_11, own check |
+| clock-pin slew at typical | at most 150 ps | 418.5 ps on 18 of 898 top pins (open) | top_11 |
+| flat timing, both levels, both modes | met | pass at the flow's nominal extraction (setup +0.325 ns, hold +0.017 ns) | top_11, own check |
+| static IR drop, top fed at its TopMetal2 strap ends | 1.0% + 1.0% | pass in sign-off; flow's analysis 2.5 to 2.7 mV | top_11 |
+| scan flush, every chain | no bit lost | pass, 20 chains (longest 1,260 flops) | top_11, own check |
 
 ## Status
+
+RTL is frozen at commit `bde26a3`, the last RTL change (the rate check's
+assertions wait for the reset pin too). After the freeze an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 Closed:
 - Specification, interface, design review and integration notes in `doc/`.
 - Bit-exact reference model with an independent decoder (`model/`), and the
   vectors it writes into `tests/cases/`.
 - Full RTL of both levels with `LANES = 2` (`rtl/`), unit benches for the lane
-  and the partition (`tb/unit/`), and the top-level testbench (`tb/`).
+  and the partition (`tb/unit/`), the top-level testbench and its extra runs
+  (`tb/`), and a four-state Icarus run of the top (`tb/fourstate/`).
+- Coverage and mutants of both levels in CI.
 - Constraints for the func and shift modes at both levels (`constraints/`).
-- Flow through placement at both levels with own hooks (`flow/`), the
-  partition's placed-design check and the floorplan and scan check; placed
-  timing within 5% of the period at both levels (part_02, top_06).
-- Partition clock tree, routing, GDS and views (part_04).
+- The partition from RTL to GDS and views, with a scripted pin-buffer ECO
+  on the routed database: `signoff run signoff/cmp_partition.toml` gives
+  SIGNOFF PASS (part_06, repeated on the regenerated layout of the same
+  build).
+- The top from RTL to GDS on the partition's views, with the planned
+  core_clk trunk (port buffer, root and regional gates at the west edge
+  centre, four gated branches along the north strip), the adc_clk trunk
+  along the south strip, trees for the top's own sinks balanced to the
+  partitions' register arrival, and a scripted ECO on the routed top.
+- Scan: full scan stitched by the project's own scripts, one clock a chain,
+  and a flush simulation that shifts every chain of both levels.
+- The project's own checks: flat timing, clock tree and partition budgets,
+  TopMetal2 spacing, top utilization and channels, each seen failing on a
+  bad input.
 
-Open (each with its figure in `signoff/pending` or `tb/pending`):
-- Mutants at the top: 24 of 30 caught against 26 needed; the six survivors
-  and why no port shows four of them are in `signoff/pending`.
-- Partition power grid: the grid check fails on the rails and via stacks,
-  so IR drop is not measured; partition sign-off timing misses on SRAM pins.
-- The planned core_clk trunk, the top's trees, routing and GDS, and the full
-  `signoff run` at both levels.
-- Mutants and coverage run in CI once the bench passes.
+Open (each with its figure and cause in `signoff/pending`):
+- Top setup at sign-off's maximum RC: -0.166 ns on the configuration return
+  from `u_partition3` (5 mm), and hold in shift: -0.079 ns at one scan input.
+- The framer's regional gate drives 305.9 fF against 300 fF.
+- Clock-pin slew at typical on 18 of the top's sparse leaves (418.5 ps).
+- The locked cell limits misstate the specification's estimates
+  (`limits-cells`), and the rate bound is asserted only over the top's part
+  (`rate-bound-end-to-end`).
+- At a release only the design's own bench counts for mutants: the top's
+  reaches 22 of 30 (73.3%, 85% needed) without the extra bench's runs.
+- The design review's open question on the lost-count snapshot behind a
+  closed gate (`doc/design_review.rst`).
+
+Not checked: the kit's density rules (`[decks] density` is not set), the
+kit's extra DRC rules at the top (they run in the partition's own run), the
+inside of the SRAMs (black boxes for DRC and LVS), and power with glitches.
+The own flat timing check reads the flow's nominal extraction and not
+sign-off's maximum RC, so it passes where sign-off misses the top's setup.
 
 ## Tools
 
@@ -82,10 +116,21 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's round trip, `signoff run --only lock,design,bench` at
-both levels, the partition flow through global placement with its placed
-check, the floorplan and scan check (and its expected failure on a bad
-settings file), and `signoff run --early` at both levels.
+It runs the model's round trip, `signoff run --only lock,design,bench`,
+coverage and mutants at both levels (the top's from
+`signoff/iquique_cmp_early.toml`, which takes the partition as a black
+box), the four-state run and its expected failure, the partition flow
+through global placement with its placed check, the floorplan and scan
+check (and its expected failure on a bad settings file), and
+`signoff run --early` at both levels.
+
+The whole build, from the committed files to GDS at both levels, the
+hand-off views, both sign-off runs and the project's own checks:
+
+    make signoff
+
+By the stage times of these runs it takes about three hours (the partition's sign-off 27
+minutes, the top's about 40).
 
 Other targets:
 
@@ -93,8 +138,13 @@ Other targets:
 |---|---|
 | `make cases` | regenerate `tests/cases/` from `model/gen_cases.py` |
 | `make model-test` | encode and decode round trip of the model |
-| `make partition` | partition through detailed placement and timing reports |
-| `make top` | top through placement, from the partition's abstract |
+| `make partition-views` | partition to GDS, its ECO and its views (LEF, Liberty a corner, GDS) |
+| `make top-eco` | top to GDS on the partition's views, and its ECO |
+| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and both modes' SDC of both levels in `build/handoff/` |
+| `make checks`, `make checks-bad-input` | flat timing, clock tree, partition budgets, TopMetal2 spacing, utilization; and each seen failing |
+| `make scan-flush-partition scan-flush-top scan-flush-bad-input` | scan flush simulation of every chain |
+| `make fourstate fourstate-bad-input` | four-state run of the top RTL after reset |
+| `make top-power-sources` | write the top's supply feed points (`signoff/iquique_cmp.sources.toml`) |
 | `tb/unit/run_lane.sh`, `tb/unit/run_partition.sh` | unit benches |
 
 `build/` is a scratch folder and is never committed. Every stage runs again
