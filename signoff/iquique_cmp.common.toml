@@ -63,9 +63,3 @@ top = "iquique_cmp_extra_tb"
 files = ["tb/cmp_tb_pkg.sv", "tb/cmp_ahb_master.sv", "tb/cmp_adc_driver.sv", "tb/cmp_uplink_monitor.sv", "tb/iquique_cmp_extra_tb.sv"]
 plusargs = ["+test=idle_gates", "+test=segments", "+test=fill", "+test=halves", "+test=word_ends", "+test=restart_cut",
             "+test=long_count"]
-
-# The kit's extra DRC rules run on one core and take over an hour on a die
-# of this size. They are left out, as a release run leaves them out on a
-# design of over 10,000 cells; the partition's own run includes them.
-[decks]
-extra_rules = false

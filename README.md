@@ -98,7 +98,6 @@ Open (each with its figure and cause in `signoff/pending`):
   closed gate (`doc/design_review.rst`).
 
 Not checked: the kit's density rules (`[decks] density` is not set), the
-kit's extra DRC rules at the top (they run in the partition's own run), the
 inside of the SRAMs (black boxes for DRC and LVS), and power with glitches.
 The own flat timing check reads the flow's nominal extraction and not
 sign-off's maximum RC, so it passes where sign-off misses the top's setup.
