@@ -22,15 +22,16 @@ iquique_cmp,bench_drain_us,9.736
 iquique_cmp,bench_lane_bins_per_cycle,1
 iquique_cmp,bench_lost_samples,0
 iquique_cmp,bench_partition_msps,80
-iquique_cmp,cell_area_um2,125747
+iquique_cmp,cell_area_um2,147854
 iquique_cmp,core_area_um2,1.03681e+07
 iquique_cmp,die_area_um2,1.03681e+07
-iquique_cmp,excepted_endpoints,446
-iquique_cmp,exceptions,47
-iquique_cmp,hold_slack_ns,-2.4926
+iquique_cmp,excepted_endpoints,455
+iquique_cmp,exceptions,40
+iquique_cmp,hold_slack_ns,-0.078831
 iquique_cmp,max_delays_ns,8
 iquique_cmp,period_ns,8.5106
-iquique_cmp,setup_slack_ns,-0.640523
+iquique_cmp,power_mw,94.6863
+iquique_cmp,setup_slack_ns,-0.166145
 iquique_cmp,synth_cells,4120
 iquique_cmp,timed_endpoints,4436
-iquique_cmp,wire_length_um,1.43597e+06
+iquique_cmp,wire_length_um,1.45405e+06

@@ -49,7 +49,14 @@ Sign-off
 
 ``signoff run signoff/iquique_cmp.toml --record`` on the final layout:
 
-(the run was still in DRC when this record was written; its end stands in the README)
+  SIGNOFF FAIL iquique_cmp (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+It took 62 minutes, 54 of them in DRC with the kit's extra rules (which
+ran, since the top has under 10,000 cells of its own). drc, lvs and
+levels passed, and power came to 94.7 mW. The four pending rows below were
+written while it ran; ``--only slack,clocks,electrical`` with them in
+place gives OPEN on all three checks, so every miss of the run stands in
+``signoff/pending``.
 
 =============  =========================================================  ==================
 check          tool's line                                                pending row
@@ -68,4 +75,4 @@ clocks         slew/typ_1p20V_25C: 418.52 ps (at most 150),                yes
 Passed: structure, equiv, rtl, crossings, placement, parasitics, antenna,
 grid, ir (fed at the 217 TopMetal2 strap ends), power, corners,
 constrained, exceptions, sdc, bench, gatesim, coverage, mutants, macros,
-routing and lvs.
+routing, lvs, drc, levels and goals.

@@ -13,15 +13,17 @@ target is IHP SG13G2 at 117.5 MHz with OpenROAD-flow-scripts.
 
 The design is **not signed off**. The partition passes its sign-off
 (`signoff run signoff/cmp_partition.toml` gives SIGNOFF PASS, run part_06).
-The top is routed with a GDS, and its sign-off run misses on four items,
-each listed in `signoff/pending` with its figure and cause (see Status).
+The top is routed with a GDS, and its whole sign-off run (top_11) passes
+27 checks, DRC, LVS, IR drop and levels among them, and misses on four
+items, each listed in `signoff/pending` with its figure and cause (see
+Status), so its verdict stands at OPEN.
 
 ## Targets and measured results
 
 Bench, coverage and mutant figures come from the sign-off runs of the
 layouts named in the last column; the landing check repeats them at every
 commit. The layout figures come from commit `57bbea6` with the top's ECO
-script of the commit after it (runs part_06 and top_11, whose records in
+script of commit `d303ef6` (runs part_06 and top_11, whose records in
 `runs/` say what they were built from). The die is 1,185.84 um square for
 the partition and 5,442.24 x 1,905.12 um for the top.
 
@@ -37,8 +39,8 @@ the partition and 5,442.24 x 1,905.12 um for the top.
 | SRAMs | 14 | 14 | synthesis |
 | cells (estimate 17,000 a partition, 80,000 in all) | | 19,124 a partition, 4,120 top (synthesis); 26,444 a partition placed and routed | part_06 |
 | partition sign-off, setup and hold | met | +0.730 ns, +0.061 ns | part_06 |
-| partition power, workload | | 22.1 mW | part_06 |
-| partition DRC, LVS, antenna, IR | clean, 1.0% | pass (kit's main and extra rules) | part_06 |
+| power, workload | | 22.1 mW a partition, 94.7 mW the top | part_06, top_11 |
+| DRC, LVS, antenna, IR, both levels | clean, 1.0% | pass (kit's main and extra rules) | part_06, top_11 |
 | top sign-off, setup, func, slow | met | -0.166 ns at 4 endpoints (open) | top_11 |
 | top sign-off, hold | met | -0.079 ns at one shift endpoint (open) | top_11 |
 | core_clk insertion, any flop or SRAM pin | at most 5.1 ns | 3.525 to 4.055 ns | top_11, own check |
