@@ -16,7 +16,9 @@ The design is **not signed off**. The partition passes its sign-off
 The top is routed with a GDS, and its whole sign-off run (top_11) passes
 27 checks, DRC, LVS, IR drop and levels among them, and misses on four
 items, each listed in `signoff/pending` with its figure and cause (see
-Status), so its verdict stands at OPEN.
+Status). The whole run ended in FAIL because those rows were written while
+it ran; with them in place, a rerun of the three failing checks reports
+OPEN.
 
 ## Targets and measured results
 
