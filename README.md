@@ -103,6 +103,10 @@ Open (each with its figure and cause in `signoff/pending`):
 
 Not checked: the kit's density rules (`[decks] density` is not set), the
 inside of the SRAMs (black boxes for DRC and LVS), and power with glitches.
+`make signoff` has not been run as one command from a clean checkout: each
+of its stages was run on its own to reach the layouts above, and the
+partition's ECO stage was marked done by hand after edits of its script
+that did not change what it does for the partition.
 The own flat timing check reads the flow's nominal extraction and not
 sign-off's maximum RC, so it passes where sign-off misses the top's setup.
 
