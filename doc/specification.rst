@@ -826,7 +826,10 @@ run                  main case                                  directed cases a
                                                                 ``adc_rst_n`` held, idle status, wait states
                                                                 with the gates closing and held open
 ``levels``           rate level against low thresholds          ``fill``: burst buffers filled behind
-                                                                restarts, drained, lost count cleared
+                                                                restarts, drained, lost count cleared;
+                                                                ``link_gate``: six link resets with the
+                                                                framer's gate closed and the write pointer
+                                                                at 768 or more
 ``resets_alone``     each reset alone in traffic                the reset sweeps (see `Reset cases`_)
 ``resets_together``  all four resets together, six times        ``restart_cut``: ``CTRL.restart`` in
                                                                 traffic, eight times
@@ -924,6 +927,13 @@ has no logic in the domain.
    * - Core, link and hclk resets released with ``adc_rst_n`` still held
      - ``gating`` (``idle_gates``)
      - lost count 0 before the first adc cycle
+   * - ``link_rst_n`` with the output buffer empty, the framer's gate
+       closed and the write pointer at 768 or more, six times across a link
+       cycle
+     - ``levels`` (``link_gate``)
+     - ``occ`` 0 and level 0 during the reset, and ``IRQ_STATUS[4]`` clear
+       and ``irq`` low from the reset until 2 us after it ends (in the
+       rate-bound build also no requantizer at level 3)
 
 The ``core_rst_n`` sweep of the bridge handshake found that a read was
 answered OKAY with 0 when the core side raised its acknowledge on the edge at

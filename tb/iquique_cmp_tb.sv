@@ -1756,6 +1756,97 @@ module iquique_cmp_tb;
     write_ctrl(4'hF, 1'b0, 2'd0, 1'b0);
   endtask
 
+  // A link reset while the framer's gate is closed and the output buffer's
+  // write pointer is at 768 or more. The buffer is empty, so the level must
+  // stay below 3 and no interrupt may be raised. A one-cycle level pulse
+  // sets IRQ_STATUS[4] only when an hclk edge falls inside it, so the case
+  // is repeated at several link phases.
+  bit level_watch;
+  bit level_three_seen;
+
+  initial begin
+    level_watch = 1'b0;
+    level_three_seen = 1'b0;
+  end
+
+  always @(posedge hclk) begin
+    if (level_watch && irq !== 1'b0) level_three_seen <= 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (level_watch) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (cmp_rate_pkg::quantizer_seen[p] && cmp_rate_pkg::quantizer_level[p] === 2'd3) level_three_seen <= 1'b1;
+      end
+    end
+  end
+
+  task automatic link_reset_gate_closed();
+    localparam int ROUNDS = 6;
+    logic [31:0] written;
+    logic [31:0] base;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    int pointer;
+    int bursts;
+    realtime asserted;
+    realtime offset;
+
+    power_on_again();
+    wait_context_init();
+    u_ahb.write_ok(REG_IRQ_ENABLE, 32'h0000_0010);
+    base = 32'd0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      // Write the pointer into its upper range, then let the block go idle
+      bursts = 0;
+      do begin
+        u_adc.start_random();
+        #(4000.0);
+        u_adc.stop();
+        wait_uplink_quiet(1000.0, 40000.0);
+        u_ahb.read_ok(REG_WORDS_WRITTEN, written);
+        pointer = int'((written - base) % 32'd2048);
+        bursts++;
+        if (bursts > 40) fail("link_gate: the write pointer does not reach 768");
+      end while (pointer < 768 && bursts <= 40);
+      #(2000.0);
+      for (int p = 0; p < PARTITIONS; p++) expect_gate_closed(p);
+
+      // Start from an empty buffer at level 0 with IRQ_STATUS clear
+      u_ahb.write_ok(REG_IRQ_STATUS, 32'h0000_001F);
+      u_ahb.read_ok(REG_RATE_STATUS, status);
+      if (status[26:16] != 0 || status[1:0] != 0)
+        fail($sformatf("link_gate: RATE_STATUS 0x%08h before the link reset", status));
+      u_ahb.read_expect(REG_IRQ_STATUS, 32'h0, 32'h0000_001F);
+
+      // Reset the link side with the framer's gate closed
+      offset = (round + 0.37) * link_period / ROUNDS;
+      note($sformatf("link_gate: link reset %0d at offset %0.3f ns, write pointer %0d", round, offset, pointer));
+      level_three_seen = 1'b0;
+      level_watch = 1'b1;
+      align_to(LINK, offset);
+      link_rst_n = 1'b0;
+      asserted = $realtime;
+      #(150.0);
+      u_ahb.read_ok(REG_RATE_STATUS, status);
+      if (status[26:16] != 0 || status[1:0] != 0)
+        fail($sformatf("link_gate: RATE_STATUS 0x%08h during the link reset", status));
+      if ($realtime < asserted + RESET_NS) #(asserted + RESET_NS - $realtime);
+      align_to(LINK, offset);
+      link_rst_n = 1'b1;
+      #(2000.0);
+      level_watch = 1'b0;
+
+      // Check that no level 3 was seen
+      u_ahb.read_ok(REG_IRQ_STATUS, irq_status);
+      if (level_three_seen || irq_status[4])
+        fail($sformatf("link_gate: level 3 on link reset %0d with the buffer empty (IRQ_STATUS 0x%02h, irq or quantizer %0b)",
+                       round, irq_status[4:0], level_three_seen));
+      base = written;
+    end
+    u_ahb.write_ok(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   // The high half of samples read comes from the read of the low half
   task automatic test_halves();
     localparam int WORDS = 33200;
@@ -2496,6 +2587,7 @@ module iquique_cmp_tb;
       "fixed_l3": return 11000000.0;
       "config": return 1500000.0;
       "resets_alone": return 3000000.0;
+      "levels": return 1000000.0;
       default: return 600000.0;
     endcase
   endfunction
@@ -2538,6 +2630,7 @@ module iquique_cmp_tb;
       "levels": begin
         test_levels();
         test_fill();
+        link_reset_gate_closed();
       end
       "resets_alone": begin
         test_resets_alone();
