@@ -355,8 +355,11 @@ reset alone       effect
                   buffer pointers. Core logic keeps running. The
                   lost-count snapshot reads 0 while the partition's
                   core side sees the reset.
-``link_rst_n``    Uplink and both output-buffer pointers. A restart of
-                  every lane follows.
+``link_rst_n``    Uplink and both output-buffer pointers. The core side
+                  clears the write pointer and its copy of the read
+                  pointer on the same edge, so the reset never moves the
+                  rate level or sets ``IRQ_STATUS[4]`` by itself. A
+                  restart of every lane follows.
 ``hresetn``       AHB slave, hclk registers and the bridge's hclk side.
                   Core-domain configuration keeps its values.
 ================  ====================================================

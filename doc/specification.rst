@@ -461,6 +461,14 @@ lane input holds a word, while the framer is inside a frame or has an
 output-buffer write pending, or while any partition gate is open.
 ``lane_ready`` is low while it is closed.
 
+The enable register of this gate takes the link reset, synchronized into
+``core_clk``, on the same edge as the output buffer's write-side reset
+register. The gate therefore passes the first edge of the write-side reset,
+and the write pointer clears on the same edge as the ungated ``core_clk``
+copy of the read pointer. A gate that opened one edge later would leave the
+rate monitor one cycle with a cleared read pointer and the old write pointer,
+which reads as a full buffer.
+
 Local gates come from enables in the RTL, and they are opened by the reset in
 the same way. All partition flops are behind a regional gate. The ungated
 ``core_clk`` flops are the enable registers, the synchronizers and the rate

@@ -146,7 +146,12 @@ module cmp_reset_control (
   end
 
   assign partition_window = partition_hold != 5'd0;
-  assign framer_window = framer_hold != 5'd0;
+
+  // Open the framer's gate on the edge that asserts write_reset_n, not one
+  // edge later through framer_hold. The write pointer must clear on the same
+  // edge as the ungated read-pointer synchronizer, or the rate monitor reads
+  // the old write pointer against a cleared read pointer for one cycle.
+  assign framer_window = framer_hold != 5'd0 || !link_reset_core_n;
 
   // Detect the end of the core and link resets. A link reset that ends
   // inside a core reset is covered by the restart after the core reset.
