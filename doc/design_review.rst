@@ -14,7 +14,8 @@ T2 and T3) had the same review as the plan, by a reviewer with no part in
 them, who worked the write and read crossings, back-to-back level changes,
 forced levels, threshold writes and each reset alone and together through
 the RTL by hand and found no fault in them. That review found row T4 beside
-them, in logic that the changes do not touch.
+them, in logic that the changes do not touch. The fix of T4 came after
+that review and has not had one of its own.
 An L row whose fix has not landed reads open, with its key in
 ``signoff/pending``. The last column names the testbench run, assertion or
 flow run in this project that checks the case. Results are in the README and
@@ -258,11 +259,18 @@ in ``runs/``, not here.
        reports level 3 (seen in a directed run: level 3 at 68432.782 ns,
        ``irq`` set), with no word in the buffer.
      - minor
-     - open: the rate monitor should take the occupancy as 0 while the
-       output buffer's write side is in reset, or the framer gate should
-       open for a link reset. No sample is affected, since the framer's gate
-       closes only when every partition is idle.
-     - not covered by a run of the project
+     - The framer gate's enable register takes the link reset, synchronized
+       into ``core_clk``, on the same edge as the write-side reset register,
+       so the write pointer clears on the same edge as the read-pointer
+       synchronizer. The gate had opened one edge late, through the 16-cycle
+       hold counter, against the rule that a gate is open while a reset that
+       clears logic behind it is asserted. Taking the occupancy as 0 in the
+       rate monitor would have hidden the level but left the write side one
+       edge out of reset behind a closed gate. No sample was affected, since
+       the framer's gate closes only when every partition is idle.
+     - levels run, ``link_gate`` case: six link resets across a link cycle
+       with the framer's gate closed and the write pointer at 768 or more,
+       ``IRQ_STATUS[4]`` and ``irq`` must stay clear
    * - L1
      - Setup misses by 0.166 ns at sign-off's maximum RC on the 5 mm
        configuration return from ``u_partition3/cfg_rvalid`` to

@@ -66,11 +66,16 @@ clock-regions`.
 
 ## Status
 
-The RTL was frozen at commit `bde26a3`. Three changes followed, each from a
+The RTL was frozen at commit `bde26a3`. Four changes followed, each from a
 failing run of the top-level testbench and cited in its commit: the
 partition gates stay open for the two edges that carry a new rate level
-(`3c73412`), an adc reset clears the lost-count snapshot (`313ecf5`), and
-the bridge keeps its answer through a core reset (`4ea2066`).
+(`3c73412`), an adc reset clears the lost-count snapshot (`313ecf5`), the
+bridge keeps its answer through a core reset (`4ea2066`), and the framer's
+gate opens on the first edge of a link reset (review row T4). The layout
+runs and the landing-check figures above predate the last of these. On
+that change, sign-off's bench check passed all 12 runs at both levels, and
+`make rate-bound`, its bad input and the model test passed. Coverage,
+mutants, the netlist runs and the layout were not run again on it.
 
 Closed in this round:
 - Setup on the long top returns at sign-off's RC: the ECO's timing rounds
@@ -89,6 +94,10 @@ Closed in this round:
 - The lost count behind a closed gate (interface and review row T2).
 - The reset sweeps of the specification's verification section, all in the
   top-level bench's runs, and the mutant figures of the own bench alone.
+- A link reset with the framer's gate closed and the write pointer at 768
+  or more no longer sets level 3 and its interrupt for one cycle (review
+  row T4). The levels run's `link_gate` case covers it, and it failed on
+  the RTL before the fix.
 
 Open:
 - Clock-pin slew at typical (`signoff/pending`): 558.0 ps on 4 pins in
@@ -104,8 +113,6 @@ Open:
 - The clock points now aim at the latest point (4.707 ns at the tree step
   of top_14), 0.4 ns under the 5.1 ns insertion limit before routing;
   top_14 was not measured with `make clock-regions`.
-- A link reset with the framer's gate closed sets level 3 and its interrupt
-  for one cycle with an empty buffer (review row T4, minor).
 - Mutant survivors, judged by reasoning or by scratch runs of their change:
   top 9 and 12 show at no port; partition 14, 21, 28 and 109 (see the bench
   commit `11949ea`).
