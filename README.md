@@ -73,7 +73,7 @@ partition gates stay open for the two edges that carry a new rate level
 bridge keeps its answer through a core reset (`4ea2066`), and the framer's
 gate opens on the first edge of a link reset (review row T4). The layout
 runs and the landing-check figures above predate the last of these. On
-that change, sign-off's bench check passed all 12 runs at both levels, and
+its commit (`3da5282`), sign-off's bench check passed all 12 runs at both levels, and
 `make rate-bound`, its bad input, `make fourstate` and the model test
 passed. The top's coverage is unchanged at 99.27% of lines and 97.71% of
 branches. The partition's coverage, mutants, the netlist runs and the
