@@ -163,6 +163,24 @@ signoff-checks: handoff
 	$(MAKE) -k scan-flush-partition scan-flush-top scan-flush-bad-input checks checks-bad-input fourstate \
 	  fourstate-bad-input rate-bound rate-bound-bad-input handoff-check handoff-check-bad-input clock-regions clock-regions-bad-input top-long-nets
 
+# Release bars on the same layouts, each in a folder of its own beside the
+# sign-off runs: make -j4 signoff release
+RELEASE_OUT = build/signoff/release
+.PHONY: release release-partition release-top
+release-partition: partition-views
+	mkdir -p $(SIGNOFF_STATUS) $(RELEASE_OUT)
+	signoff run signoff/cmp_partition.toml --release --record -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)/cmp_partition; \
+	  echo $$? > $(SIGNOFF_STATUS)/release_cmp_partition
+
+release-top: signoff-partition top-eco top-power-sources
+	mkdir -p $(SIGNOFF_STATUS) $(RELEASE_OUT)
+	signoff run signoff/iquique_cmp.toml --release --record -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)/iquique_cmp; \
+	  echo $$? > $(SIGNOFF_STATUS)/release_iquique_cmp
+
+release: release-partition release-top
+	@for item in cmp_partition iquique_cmp; do echo "release: $$item exit status $$(cat $(SIGNOFF_STATUS)/release_$$item)"; done
+	@test "$$(cat $(SIGNOFF_STATUS)/release_cmp_partition $(SIGNOFF_STATUS)/release_iquique_cmp | sort -u)" = 0
+
 signoff: signoff-partition signoff-top
 	$(MAKE) signoff-checks; echo $$? > $(SIGNOFF_STATUS)/checks
 	@for item in cmp_partition iquique_cmp checks; do echo "signoff: $$item exit status $$(cat $(SIGNOFF_STATUS)/$$item)"; done

@@ -33,7 +33,8 @@ trees are built.
    inputs, framer and output-buffer write logic
    (``u_clock_control.u_framer_gate``).
 #. Each partition gate drives a branch of ``sg13g2_buf_8``, one every
-   700 um. The branch runs east through the gap between the output buffers,
+   500 um (at 700 um a stage read up to 172 ps of slew at typical on the
+   routed ``top_14``, over the 150 ps bar). The branch runs east through the gap between the output buffers,
    north up the channel east of the column (x = 529.84 um), east along the
    middle of the north strip (y = 1,299.78 um) and down to the partition's
    ``core_clk`` pin at the centre of its north edge.
@@ -43,23 +44,31 @@ trees are built.
 #. The top's regional gate drives a ``sg13g2_buf_8`` on the first free sites
    beside it, placed FIRM so that the tree builder leaves it there. The
    buffer feeds one buffered branch to a tap in each cluster of the gate's
-   loads, one in the column (the output buffers' write logic) and one in
-   the north strip (the lane inputs and the framer, which the placer puts
-   between their partitions and the column). Each tap roots a tree of its
-   own.
+   loads: one in the column (the output buffers' write logic) and one for
+   each stretch of at most 450 um of the north strip (the lane inputs and
+   the framer, which the placer puts between their partitions and the
+   column). Each tap roots a tree of its own. With one tap for the whole
+   strip the tree builder left nets of 1.7 mm and leaves at 550 ps
+   (``top_14``).
 #. A second tap at the root carries the four partitions' core reset stages,
    each of which stands two rows above its partition beside the
    partition's ``core_rst_n`` pin, on a branch of its own along the north
    strip.
-#. The root's last load is a tap for the top's other ungated ``core_clk``
-   sinks (the enable registers, the synchronizers and the rate monitor).
+#. The root's last load is a buffer for the top's other ungated
+   ``core_clk`` sinks (the enable registers, the synchronizers, the bridge
+   and the rate monitor), FIRM beside the gates, which feeds taps in its
+   column and strip clusters in the same way. Left on a plain tap, the tree
+   builder moved that tap 1.5 mm into the north strip, onto an unbuffered
+   wire from the port buffer (``top_14``).
 
 After the tree builder has run, ``flow/iquique_cmp/clock_balance.tcl``
 splits every leaf whose sinks span more than 120 um: each 60 um cluster of
 its sinks gets a leaf buffer of its own, on a branch with a buffer every
-300 um where the cluster lies far from the leaf's driver. It then brings the
-leaves of each gated group to the group's latest leaf, pads the groups to
-the latest group, and brings every point (the taps and the top's regional
+300 um where the cluster lies far from the leaf's driver. A buffer on such a
+leaf stays where it is. It then brings the leaves of each gated group to the
+group's latest leaf, pads the ungated leaves and the groups to the latest
+group (an ungated leaf that shares its driver with other loads first gets a
+buffer of its own, so that its pads delay only its sinks), and brings every point (the taps and the top's regional
 gate) to one arrival: the partitions' mean register arrival, or the latest
 point where one cannot come that early. The ECO pads the partition branches
 on the extracted layout so that the partition pins meet the top's
@@ -72,8 +81,8 @@ A ``sg13g2_buf_16`` beside the ``adc_clk`` pin (south edge,
 x = 2,990.40 um, the channel between ``u_partition1`` and ``u_partition2``)
 drives four branches along the middle of the south strip (y = 18.90 um), one
 to each partition's ``adc_clk`` pin, padded to one arrival. A fifth branch
-climbs the same channel into the north strip to a tap for the top's other
-``adc_clk`` sinks, and a sixth branch from a tap beside the port carries the
+climbs the same channel into the north strip to a tap at the centre of the
+top's other ``adc_clk`` sinks, and a sixth branch from a tap beside the port carries the
 partitions' adc reset stages, each beside its partition's ``adc_rst_n``
 pin, on a branch of its own.
 

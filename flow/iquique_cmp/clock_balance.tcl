@@ -89,10 +89,36 @@ proc leaf_drivers {members} {
   return $drivers
 }
 
+# Move some sinks of a leaf behind a buffer of their own where the leaf also
+# drives other loads, so that a pad delays only them. Padding a shared
+# driver moved the gated groups with the ungated sinks, which stayed 0.58 ns
+# ahead of them.
+proc own_leaf {driver driven} {
+  set net [[output_iterm $driver] getNet]
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact [lmap sink $driven { lindex $sink 0 }] $iterm] < 0} { incr others }
+  }
+  if {!$others} { return $driver }
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach sink $driven {
+    lassign [pin_centre [lindex $sink 0]] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  foreach sink $driven { [lindex $sink 0] disconnect }
+  set leaf [add_stage $::trunk_buffer $net [expr {$x_sum / [llength $driven]}] [expr {$y_sum / [llength $driven]}]]
+  foreach sink $driven { [lindex $sink 0] connect $leaf }
+  return [[output_iterm_of_net $leaf] getInst]
+}
+
 # Give each cluster of a sparse leaf its own leaf buffer, on a buffered
 # branch from the leaf's driver where the cluster lies far from it. The
 # tree builder stops splitting a region at 8 sinks whatever their spread,
 # and left leaves of up to 900 um with 350 ps of slew at typical (top_12).
+# Only the sinks are clustered: a buffer on the same net stays there, since
+# leaves that also drive a buffer reached 550 ps when left alone (top_14).
 set leaf_span 120.0
 set cluster_diameter 60.0
 proc is_sink {inst} {
@@ -113,7 +139,7 @@ foreach net [$block getNets] {
       if {[is_sink [$iterm getInst]]} { lappend sinks $iterm } else { incr other }
     }
   }
-  if {$driver eq "" || ![is_clock_buffer $driver] || $other || [llength $sinks] < 2} continue
+  if {$driver eq "" || ![is_clock_buffer $driver] || [llength $sinks] < 2} continue
   set xs [lmap iterm $sinks { lindex [pin_centre $iterm] 0 }]
   set ys [lmap iterm $sinks { lindex [pin_centre $iterm] 1 }]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
@@ -236,6 +262,7 @@ foreach point $::balance_points {
   if {[dict exists $groups ""]} {
     dict for {driver driven} [leaf_drivers [dict get $groups ""]] {
       if {$driver eq $inst} continue
+      if {$latest - [mean_arrival $driven] > 0.15} { set driver [own_leaf $driver $driven] }
       lassign [delay_to [$driver findITerm A] $driven $latest] mean cells
       incr padded $cells
     }

@@ -5,7 +5,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set ::port_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set ::trunk_step 700.0
+# Buffer spacing on the trunks. At 700 um the stages read 153 to 172 ps of
+# slew at typical on the routed top (top_14), over the 150 ps bar.
+set ::trunk_step 500.0
+# Widest stretch of the north strip that one tap's tree covers. One tap for
+# the strip left tree nets of 1.7 mm and leaves at 550 ps (top_14).
+set ::strip_bin 450.0
 set ::trunk_nets {}
 set ::trunk_count 0
 
@@ -266,6 +271,7 @@ lappend regional_clock_pins [input_iterm [[output_iterm_of_net $core_reset_tap] 
 set core_stage_branches [lay_stage_branches $core_reset_tap $core_stages $channel_x [expr {$start_y - 12.0}] \
   [expr {$strip_y - 20.0}]]
 set core_tap [split_top_sinks $core_root $regional_clock_pins 20.0 [expr {$start_y + 12.0}]]
+set core_tap_loads [lmap iterm [$core_tap getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 
 # Lay the adc_clk branches from the port along the south strip
 set adc_port [$block findBTerm adc_clk]
@@ -295,23 +301,9 @@ set adc_stages [reset_stages $adc_root adc]
 set adc_loads [lmap iterm $adc_loads { if {[lsearch -exact $adc_stages $iterm] >= 0} continue; set iterm }]
 foreach iterm $adc_loads { $iterm disconnect }
 set adc_channel_x [expr {$::partition_x0 + 2 * $::partition_pitch - $::channel_width / 2.0}]
-set adc_path [list [list $adc_channel_x $south_y] [list $adc_channel_x $strip_y]]
-set net $adc_root
-lassign [lindex $adc_path 0] x y
-foreach point $adc_path {
-  lassign $point next_x next_y
-  set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
-  set steps [expr {max(1, int(ceil($length / $::trunk_step)))}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set net [add_stage $::trunk_buffer $net [expr {$x + ($next_x - $x) * $step / double($steps)}] \
-      [expr {$y + ($next_y - $y) * $step / double($steps)}]]
-  }
-  set x $next_x
-  set y $next_y
-}
-foreach iterm $adc_loads { $iterm connect $net }
-set adc_tap $net
-puts "clock_trunk: [llength $adc_loads] top sinks of adc_clk moved to [$adc_tap getName] in the north strip"
+set adc_top_root [add_stage $::trunk_buffer $adc_root [expr {$adc_channel_x - 4.0}] [expr {$south_y + 8.0}]]
+foreach iterm $adc_loads { $iterm connect $adc_top_root }
+puts "clock_trunk: [llength $adc_loads] top sinks of adc_clk behind [[[output_iterm_of_net $adc_top_root] getInst] getName]"
 
 foreach iterm $adc_stages { $iterm disconnect }
 set adc_reset_tap [add_stage $::trunk_buffer $adc_root [expr {$adc_channel_x - 8.0}] [expr {$south_y + 4.0}]]
@@ -372,34 +364,37 @@ proc place_beside {inst gate} {
   error "clock_trunk: no free site beside [$gate getName]"
 }
 
-# Buffer each other regional gate's output, since a gate of drive 1 cannot
-# take the root of a tree (319 fF on the framer gate in top_09)
-set regional_roots {}
-set ::cluster_taps {}
-foreach gate $regional_gates {
-  set output [$gate findITerm GCLK]
-  set net [$output getNet]
-  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  foreach iterm $loads { $iterm disconnect }
-  lassign [$gate getLocation] gate_x gate_y
-  set root [add_stage $::trunk_buffer $net [expr {$gate_x / double($dbu) + 12.0}] [expr {$gate_y / double($dbu)}]]
-  foreach iterm $loads { $iterm connect $root }
-  place_beside [[output_iterm_of_net $root] getInst] $gate
-  puts "clock_trunk: [$gate getName] drives its tree through [[[output_iterm_of_net $root] getInst] getName]"
-
-  # Carry the tree's root to each cluster of its loads on a buffered
-  # branch, one cluster in the column and one in the north strip, where
-  # the placer puts the lane inputs between their partitions and the
-  # framer. Each cluster's tap roots a tree of its own, and clock_balance.tcl
-  # brings the clusters to one mean arrival.
-  set clusters [dict create]
+# Carry a root to each cluster of its loads on a buffered branch: one
+# cluster in the column and one for each stretch of the north strip, where
+# the placer puts the top's sinks between their partitions and the framer.
+# Each cluster's tap roots a tree of its own, and clock_balance.tcl brings
+# the clusters to one mean arrival. The root's own net gets no tree, so the
+# tree builder leaves its driver in place.
+proc lay_clusters {root loads start_x start_y strip_route lane_y label} {
+  set column {}
+  set strip {}
   foreach iterm $loads {
     lassign [pin_centre $iterm] x y
-    dict lappend clusters [expr {$x < $::column_width + $::channel_width ? "column" : "strip"}] $iterm
+    if {$x < $::column_width + $::channel_width} { lappend column $iterm } else { lappend strip [list $x $iterm] }
   }
+  set clusters {}
+  if {[llength $column]} { lappend clusters [list column $column] }
+  set bin {}
+  set bin_x 0.0
+  foreach entry [lsort -real -index 0 $strip] {
+    lassign $entry x iterm
+    if {[llength $bin] && $x - $bin_x > $::strip_bin} {
+      lappend clusters [list strip $bin]
+      set bin {}
+    }
+    if {![llength $bin]} { set bin_x $x }
+    lappend bin $iterm
+  }
+  if {[llength $bin]} { lappend clusters [list strip $bin] }
   foreach iterm $loads { $iterm disconnect }
   set taps {}
-  dict for {cluster members} $clusters {
+  foreach cluster $clusters {
+    lassign $cluster kind members
     set x_sum 0.0
     set y_sum 0.0
     foreach iterm $members {
@@ -412,21 +407,50 @@ foreach gate $regional_gates {
     set tap [add_stage $::trunk_buffer $root $centre_x $centre_y]
     foreach iterm $members { $iterm connect $tap }
     set tap_input [input_iterm [[output_iterm_of_net $tap] getInst]]
-    set waypoints [list [list [expr {$gate_x / double($dbu) + 30.0}] [expr {$gate_y / double($dbu)}]]]
-    if {$cluster eq "strip"} {
-      lappend waypoints [list $channel_x [expr {$gate_y / double($dbu)}]] [list $channel_x [expr {$strip_y + 20.0}]] \
-        [list $centre_x [expr {$strip_y + 20.0}]]
+    set waypoints [list [list $start_x $start_y]]
+    if {$kind eq "strip"} {
+      set waypoints [concat $waypoints $strip_route [list [list $centre_x $lane_y] [list $centre_x $centre_y]]]
     } else {
-      lappend waypoints [list $centre_x [expr {$gate_y / double($dbu)}]]
+      lappend waypoints [list $centre_x $start_y] [list $centre_x $centre_y]
     }
     lay_branch $root $tap_input $waypoints
     lappend taps [[output_iterm_of_net $tap] getInst]
-    lappend regional_roots $tap
-    puts [format "clock_trunk: %s %s cluster of %d loads on a tap at %.1f %.1f" [$gate getName] $cluster \
+    lappend ::regional_roots $tap
+    puts [format "clock_trunk: %s %s cluster of %d loads on a tap at %.1f %.1f" $label $kind \
       [llength $members] $centre_x $centre_y]
   }
-  lappend ::cluster_taps $taps
+  return $taps
 }
+
+# Buffer each other regional gate's output, since a gate of drive 1 cannot
+# take the root of a tree (319 fF on the framer gate in top_09)
+set ::regional_roots {}
+set ::cluster_taps {}
+foreach gate $regional_gates {
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  foreach iterm $loads { $iterm disconnect }
+  lassign [$gate getLocation] gate_x gate_y
+  set root [add_stage $::trunk_buffer $net [expr {$gate_x / double($dbu) + 12.0}] [expr {$gate_y / double($dbu)}]]
+  foreach iterm $loads { $iterm connect $root }
+  place_beside [[output_iterm_of_net $root] getInst] $gate
+  puts "clock_trunk: [$gate getName] drives its tree through [[[output_iterm_of_net $root] getInst] getName]"
+
+  lappend ::cluster_taps [lay_clusters $root $loads [expr {$gate_x / double($dbu) + 30.0}] [expr {$gate_y / double($dbu)}] \
+    [list [list $channel_x [expr {$gate_y / double($dbu)}]] [list $channel_x [expr {$strip_y + 20.0}]]] \
+    [expr {$strip_y + 20.0}] [$gate getName]]
+}
+
+# The top's ungated core_clk sinks and its adc_clk sinks in the same way,
+# from roots that stay where they were laid
+set core_top_root [[output_iterm_of_net $core_tap] getInst]
+place_beside $core_top_root [$block findInst u_clock_control.u_framer_gate.u_cell]
+lappend ::cluster_taps [lay_clusters $core_tap $core_tap_loads 30.0 [expr {$start_y + 12.0}] \
+  [list [list $channel_x [expr {$start_y + 12.0}]] [list $channel_x [expr {$strip_y + 30.0}]]] \
+  [expr {$strip_y + 30.0}] [$core_top_root getName]]
+lappend ::cluster_taps [lay_clusters $adc_top_root $adc_loads $adc_channel_x $south_y \
+  [list [list $adc_channel_x [expr {$strip_y + 10.0}]]] [expr {$strip_y + 10.0}] adc_clk]
 
 # Build trees from the taps and the other clock ports only, through every
 # clock gate below them, so that the trunks are left as laid
@@ -449,10 +473,10 @@ proc clock_nets_below {net} {
   return $found
 }
 set regional_nets {}
-foreach root $regional_roots {
+foreach root $::regional_roots {
   set regional_nets [concat $regional_nets [clock_nets_below $root]]
 }
-set tree_nets [concat [clock_nets_below $core_tap] $regional_nets [clock_nets_below $adc_tap] \
+set tree_nets [concat $regional_nets \
   [clock_nets_below [[$block findBTerm link_clk] getNet]] [clock_nets_below [[$block findBTerm hclk] getNet]]]
 puts "clock_trunk: trees from [llength $tree_nets] nets"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -463,6 +487,6 @@ set ::balance_points [list [list core_clk [[output_iterm_of_net $core_tap] getIn
 foreach gate $regional_gates {
   lappend ::balance_points [list core_clk $gate CLK]
 }
-lappend ::balance_points [list adc_clk [[output_iterm_of_net $adc_tap] getInst] A]
+lappend ::balance_points [list adc_clk [[output_iterm_of_net $adc_top_root] getInst] A]
 lappend ::balance_points [list core_clk [[output_iterm_of_net $core_reset_tap] getInst] A]
 lappend ::balance_points [list adc_clk [[output_iterm_of_net $adc_reset_tap] getInst] A]
