@@ -163,18 +163,24 @@ signoff-checks: handoff
 	$(MAKE) -k scan-flush-partition scan-flush-top scan-flush-bad-input checks checks-bad-input fourstate \
 	  fourstate-bad-input rate-bound rate-bound-bad-input handoff-check handoff-check-bad-input clock-regions clock-regions-bad-input top-long-nets
 
-# Release bars on the same layouts, each in a folder of its own beside the
-# sign-off runs: make -j4 signoff release
+# Release bars on the same layouts: make -j4 signoff release. A release
+# run compares its figures with runs/signoff.csv and may not write it, so
+# the partition's follows its sign-off run, and the top's first renews the
+# figures of its new layout in a run of the recorded checks alone, which
+# lets it run beside the top's sign-off.
 RELEASE_OUT = build/signoff/release
+RELEASE_FIGURES = bench,size,placement,routing,power,slack,constrained,exceptions
 .PHONY: release release-partition release-top
-release-partition: partition-views
+release-partition: signoff-partition
 	mkdir -p $(SIGNOFF_STATUS) $(RELEASE_OUT)
-	signoff run signoff/cmp_partition.toml --release --record -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)/cmp_partition; \
+	signoff run signoff/cmp_partition.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)/cmp_partition; \
 	  echo $$? > $(SIGNOFF_STATUS)/release_cmp_partition
 
 release-top: signoff-partition top-eco top-power-sources
 	mkdir -p $(SIGNOFF_STATUS) $(RELEASE_OUT)
-	signoff run signoff/iquique_cmp.toml --release --record -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)/iquique_cmp; \
+	signoff run signoff/iquique_cmp.toml --only $(RELEASE_FIGURES) --record -j $(SIGNOFF_CORES) \
+	  --out $(RELEASE_OUT)/record_iquique_cmp; echo $$? > $(SIGNOFF_STATUS)/record_iquique_cmp
+	signoff run signoff/iquique_cmp.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_OUT)/iquique_cmp; \
 	  echo $$? > $(SIGNOFF_STATUS)/release_iquique_cmp
 
 release: release-partition release-top
