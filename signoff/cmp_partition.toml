@@ -31,8 +31,8 @@ reason = "The configuration bus carries 16-bit write data to every partition, an
 # Clock-domain crossings between adc_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_buffer.read_gray", "u_buffer.write_gray", "u_buffer.write_pointer[9]", "u_capture.lost_flag", "u_lost.acknowledge", "u_lost.request"]
-reason = "Burst-buffer pointers cross in Gray code, one two-flop synchronizer a bit (the top write bit is the Gray code's own top bit, which synthesis shares with the binary pointer); the lost flag is a level; the lost-count handshake's request and acknowledge are levels of a four-phase handshake."
+from = ["u_buffer.read_gray", "u_buffer.write_gray", "u_buffer.write_pointer[9]", "u_buffer.read_pointer[9]", "u_capture.lost_flag", "u_lost.acknowledge", "u_lost.request"]
+reason = "Burst-buffer pointers cross in Gray code, one two-flop synchronizer a bit (the top bit of each Gray pointer equals the binary pointer's top bit, and synthesis may keep one register for both, as it does for the write pointer and, since the netlist of 5ed6d2d, the read pointer); the lost flag is a level; the lost-count handshake's request and acknowledge are levels of a four-phase handshake."
 
 [[crossing]]
 scheme = "reset"

@@ -131,7 +131,22 @@ set core_root [port_buffer core_clk]
 set core_root_arrival [get_property $core_root arrival_max_rise]
 row "core_clk port to root" [format "%.3f (%s)" $core_root_arrival [get_full_name $core_root]]
 set column_gates {}
-foreach load [get_pins -of_objects [get_nets -of_objects $core_root] -filter "direction == input"] {
+# A gate may sit behind the pad cells that balance its branch, so look
+# through delay cells on the root for the gates
+set root_loads {}
+set queue [get_pins -of_objects [get_nets -of_objects $core_root] -filter "direction == input"]
+while {[llength $queue]} {
+  set load [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set cell [get_cells -of_objects $load]
+  if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set queue [concat $queue [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  } else {
+    lappend root_loads $load
+  }
+}
+foreach load $root_loads {
   set cell [get_cells -of_objects $load]
   if {![string match *lgcp* [get_property $cell ref_name]]} continue
   set name [get_full_name $cell]

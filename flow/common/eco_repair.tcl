@@ -43,6 +43,12 @@ if {$step eq "report"} {
     lassign [summary $side] worst failing
     puts [format "eco_repair: %s %s worst %.3f ns, %d failing endpoints" $tag $side $worst $failing]
   }
+  # Slew and load at this corner's RC, which the setup step's repair_design
+  # mends. An SRAM output read 71.8 fF against its 64 fF at sign-off while
+  # the rounds saw only timing (signing run of 5ed6d2d).
+  # The fanout count crashes OpenSTA here (CheckFanouts, signal 11).
+  puts [format "eco_repair: %s electrical %d slew, %d capacitance" $tag \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   exit 0
 }
 lassign [summary $side] worst failing

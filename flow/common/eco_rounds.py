@@ -37,6 +37,13 @@ def read_summary(text, tag, side):
     return float(match.group(1)), int(match.group(2))
 
 
+def read_electrical(text, tag):
+    match = re.search(rf"eco_repair: {re.escape(tag)} electrical (\d+) slew, (\d+) capacitance", text)
+    if not match:
+        sys.exit(f"eco_rounds: no electrical summary for {tag}")
+    return sum(int(value) for value in match.groups())
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True, help="routed database to start from")
@@ -81,7 +88,12 @@ def main():
                              "ECO_SPEF": os.path.join(rc, f"{spef}.spef"), "ECO_STEP": "report", "ECO_MARGIN": "0",
                              "ECO_CHANGES": "unused", "ECO_FASTROUTE": arguments.fastroute, "ECO_SETRC": arguments.setrc,
                              "ECO_TAG": tag})
-            figures[tag] = read_summary(text, tag, side)
+            worst, failing = read_summary(text, tag, side)
+            # Slew and load misses at the slow corner count as failing
+            # there, since its setup step repairs them
+            if tag == "slow_func":
+                failing += read_electrical(text, tag)
+            figures[tag] = (worst, failing)
         record.append((round_number, figures))
         summary = ", ".join(f"{tag} {worst:.3f} ns ({failing})" for tag, (worst, failing) in figures.items())
         print(f"eco_rounds: round {round_number} timing: {summary}", flush=True)

@@ -134,7 +134,9 @@ top-eco: top-gds
 # The first round balances the trunk and buffers pins and long outputs on
 # the flow's extraction. The timing rounds then repair setup at the slow
 # corner and hold at the fast one in both modes, each on its own extraction
-# at sign-off's RC, until the extracted layout meets them.
+# at sign-off's RC, until the extracted layout meets them, at most three.
+# On the signing run of 5ed6d2d two left -0.029 ns on one endpoint, and a
+# third took it to +0.073 ns.
 TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 top-eco-run:
 	mkdir -p $(TOP_ECO)
@@ -153,7 +155,7 @@ top-eco-run:
 	  --slow-libs "$(TOP_SLOW_LIBS)" --fast-libs "$(TOP_FAST_LIBS)" \
 	  --func-sdc constraints/iquique_cmp/func.sdc --shift-sdc constraints/iquique_cmp/shift.sdc \
 	  --fastroute flow/iquique_cmp/fastroute.tcl --fill-cells "$(TOP_FILL_CELLS)" \
-	  --setup-margin 0.05 --hold-margin 0.03 --rounds 2 --threads $(TOP_CORES)
+	  --setup-margin 0.05 --hold-margin 0.03 --rounds 3 --threads $(TOP_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # List the top's connections over 2 mm with their setup slack at the slow
