@@ -315,8 +315,14 @@ in ``runs/``, not here.
        whose sinks span over 120 um gets a leaf buffer per 60 um cluster,
        and every clock point is brought to one arrival. The project's clock
        slew check reads every tree pin at each corner and mode.
-     - open (``iquique_cmp:clocks:slew/*``);
-       ``make checks-clock-slew``
+       In top_14 four pins still read 558 ps: every pin over the bar sat
+       behind a long unbuffered wire (taps moved by the tree builder, one
+       tap for the whole strip, a shared leaf the split skipped, 700 um
+       trunk stages). The roots now feed a tap per column and per 450 um of
+       the strip over buffered branches, trunk stages are 500 um apart, and
+       no root net is given to the tree builder.
+     - fixed: ``make checks-clock-slew`` on sign_01, worst 111.2 ps at
+       typical over 32,451 tree pins
    * - L5
      - The project's flat timing check read the flow's nominal extraction
        and passed setup at +0.325 ns, where sign-off at maximum RC read
@@ -327,6 +333,47 @@ in ``runs/``, not here.
        corner's RC. On top_11 the flat check then read -0.253 ns and sign-off
        -0.260 ns.
      - ``make checks-flat-timing``, runs top_11 and top_12
+   * - L6
+     - Three outputs of one coder lane's state memory in the partition drive
+       up to 71.81 fF at the slow corner's maximum RC against the SRAM's
+       64 fF (sign_01). The partition's ECO buffers pins only and never
+       times the layout at sign-off's RC.
+     - serious
+     - open (``cmp_partition:electrical:capacitance/*``): the ECO's timing
+       rounds now count slew and load misses at the slow corner as failing
+       and saw these three pins on the partition, but their routing session
+       left ``status_pending`` without a wire, so the partition does not
+       use them yet.
+     - partition sign-off
+   * - L7
+     - Sign-off's crossing check finds ``u_buffer.read_pointer[9]`` feeding
+       an adc_clk synchronizer with no entry (sign_01): synthesis keeps one
+       register for the binary and Gray top bits of the read pointer, as
+       it already did for the write pointer.
+     - minor
+     - fixed: the crossing entry names the shared register; the structure
+       is the listed Gray synchronizer.
+     - ``signoff run --only crossings`` on sign_01's netlist
+   * - L8
+     - The top's ECO stopped after two timing rounds at -0.029 ns on one
+       endpoint (``g_lane[7].u_lane_input.count[1]`` to
+       ``u_framer.write_data[21]``), which sign-off read too (sign_01).
+     - serious
+     - fixed in the flow: at most three rounds; a third round on sign_01's
+       database reached +0.073 ns, hold +0.067 ns. Not yet signed off on a
+       whole run.
+     - top sign-off
+   * - L9
+     - Own clock checks on sign_01: ``core_clk`` skew 0.837 ns against
+       0.7 ns, the earliest sink an ungated top flop on the top's tap
+       (3.916 ns from the port, the partitions' latest 4.753 ns), and the
+       partition's own ``core_clk`` skew 0.383 ns against its 0.35 ns budget
+       in all four placements.
+     - serious
+     - open: the ungated leaves below the top's taps spread by 0.575 ns
+       after the per-leaf padding; the partition's tree was rebuilt on the
+       changed RTL and not balanced again.
+     - ``make checks-clock-tree``, ``make checks-partition-clocks``
 
 The coder lane's forwarding (same context on consecutive bins) and the fixed
 levels are not review findings. They are checked by the same_context,

@@ -9,28 +9,25 @@ the top `iquique_cmp`, which holds the rate monitor, framer, two output
 buffers, the AHB-Lite register file and the regional core_clk gates. The
 target is IHP SG13G2 at 117.5 MHz with OpenROAD-flow-scripts.
 
-![The merged top GDS of run top_14, partitions and SRAMs drawn with their content](runs/top_14_gds.png)
+![The merged top GDS of run sign_01, partitions and SRAMs drawn with their content](runs/sign_01_gds.png)
 
 The design is **not signed off**. Sign-off is the machine's `signoff`
-command, and only its SIGNOFF PASS counts. The partition passed its whole
-sign-off on layout part_06, from RTL before this round's three fixes (the
-bridge's answer through a core reset, the partition gates held open for a
-rate change, the lost-count snapshot cleared by an adc reset). Both levels
-were rebuilt on the fixed RTL in run top_14, where the top meets setup,
-hold and load at sign-off and 4 clock pins still exceed the clock slew
-limit; the rest of sign-off has not been run on that layout. `make
-signoff`, which rebuilds both levels from a commit and signs them off, has
-not been run as one command yet.
+command, and only its SIGNOFF PASS counts. Run sign_01 was the first
+`make signoff` as one command from a clean clone (commit `5ed6d2d`, 3 h
+22 min, record in `runs/sign_01.rst`). It rebuilt both levels from the
+committed files and gave SIGNOFF FAIL at both: the partition on crossings
+(one shared Gray register that its entry did not name) and electrical
+(three SRAM outputs at 71.81 fF against 64 fF at the slow corner), the top
+on setup (-0.029 ns on one endpoint) and on `levels`, since the partition
+failed. Every other sign-off check passed at both levels, the top's clock
+pin slew among them. Release 1.0 has not been made.
 
 ## Targets and measured results
 
-Function figures come from the landing check on a clean checkout of commit
-`55b25b8` (bench, coverage, mutants, `make rate-bound`; 36 minutes). Layout figures come from the
-runs in the last column: part_06 (the partition at commit `f2da0d4`),
-top_12 (the top at commit `b051c67`) and top_14 (both levels at commit
-`55b25b8`, on this round's RTL), each with its record in `runs/`.
+Figures come from run sign_01 (commit `5ed6d2d`, both levels built and
+signed off in one clean run) unless the source column says otherwise.
 Figures marked *estimate* rest on an abstract or a typical-only view. The
-die is 1,185.845 um square for the partition and 5,442.24 x 1,905.12 um
+die is 1,185.815 um square for the partition and 5,442.24 x 1,905.12 um
 for the top.
 
 | target (specification) | limit | measured | source |
@@ -38,86 +35,82 @@ for the top.
 | partition throughput | at least 80 MS/s | 80.0 MS/s | bench workload |
 | lane bins per cycle | 1.0 | 1.000 | bench workload |
 | lost samples at full occupancy | 0 | 0 | bench workload |
-| rate change to every quantizer | 6 core cycles | worst 5 (read crossing), 3 (write), 1 (fill), in all 12 runs | `make rate-bound` |
-| coverage, lines and branches | 90% | partition 100% and 98.65%, top 99.27% and 97.71% | commit `55b25b8` |
-| mutants caught, own bench only | 85% of 30, 70% of 20 | partition 27 and 19, top 26 and 19 | commit `55b25b8` |
+| rate change to every quantizer | 6 core cycles | worst 5 core edges, in all 12 runs | `make rate-bound` |
+| coverage, lines and branches | 90% | partition 100% and 98.65%, top 99.27% and 97.71% | sign-off |
+| mutants caught, own bench only | 85% of 30, 70% of 20 | partition 27 and 19, top 26 and 19 | sign-off |
 | SRAMs | 14 | 14 | synthesis |
-| cells (planned 17,000 a partition, 12,000 top, 80,000 in all) | ceiling 34,000 / 24,000 | 19,124 a partition, 4,120 top, 80,616 in all (synthesis) | part_06, top_11 |
-| partition sign-off | SIGNOFF PASS | PASS, setup +0.730 ns, hold +0.061 ns, 22.1 mW | part_06 |
-| top setup, func, slow, max RC | met | +0.073 ns | top_14, sign-off `--only slack` |
-| top hold, both modes, fast, min RC | met | +0.042 ns | top_14, sign-off `--only slack` |
-| top slew, load, fanout | Liberty and SDC limits | pass | top_14, sign-off `--only electrical` |
-| clock-pin slew at typical | at most 150 ps | 558.0 ps on 4 of 899 top pins (open) | top_14 |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns | 3.622 to 4.296 ns, 0.675 ns | top_11, `make clock-regions` |
-| adc_clk insertion and skew | 5.1 ns, 0.7 ns | 1.713 to 1.989 ns, 0.276 ns | top_11, `make clock-regions` |
-| link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 1.088 ns, 0.248 ns; 1.048 ns, 0.118 ns | top_11, `make clock-regions` |
-| trunk arrivals at the four partition pins | within 150 ps | 37 ps | top_11, `make clock-regions` |
-| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.370 to 1.613 ns, adc 0.767 to 0.876 ns, equal in all four | top_11, `make clock-regions` |
-| regional enables at their gates' own clock | met | +3.684 ns (slow), +6.337 ns (fast) | top_11, `make clock-regions` |
-| gated core_clk flops | at least 90% | 99.5% (15,679 of 15,750) | top_11, `make clock-regions` |
-| flat timing, both levels, sign-off's RC | met | setup +0.028 ns, hold +0.033 ns | top_12, `make checks-flat-timing` |
-| DRC, LVS, antenna, IR drop | clean, 1.0% a level | pass (kit's main and extra rules) | part_06, top_11 |
-| power, workload | | 22.1 mW a partition, 94.7 mW the top | part_06, top_11 |
-| scan flush, every chain | no bit lost | pass, 20 chains | top_11, own check |
-
-top_11's clock figures predate top_12's clock changes (the framer's tree,
-the reset stages' branches); top_12 was not measured with `make
-clock-regions`.
+| cells (planned 17,000 a partition, 12,000 top, 80,000 in all) | ceiling 34,000 / 24,000 | 19,160 a partition, 4,123 top, 80,763 in all (synthesis) | sign-off `size` |
+| partition setup and hold | met | +0.624 ns, +0.043 ns | sign-off |
+| partition electrical | Liberty and SDC limits | 3 SRAM outputs at 71.81 fF against 64 fF (open) | sign-off |
+| top setup, func, slow, max RC | met | -0.029 ns on 1 endpoint (fixed in the flow since, not yet rebuilt) | sign-off |
+| top hold, both modes, fast, min RC | met | +0.067 ns | sign-off |
+| top slew, load, fanout | Liberty and SDC limits | pass | sign-off |
+| clock-pin slew at typical | at most 150 ps | pass at sign-off; 111.2 ps worst over 32,451 tree pins | `make checks-clock-slew` |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns | 3.916 to 4.753 ns, 0.837 ns (skew over) | `make clock-regions` |
+| adc_clk insertion and skew | 5.1 ns, 0.7 ns | 1.971 to 2.111 ns, 0.140 ns | `make clock-regions` |
+| link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 1.410 ns, 0.544 ns; 0.988 ns, 0.217 ns | `make clock-regions` |
+| trunk arrivals at the four partition pins | within 150 ps | 122 ps | `make clock-regions` |
+| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.508 to 1.892 ns, skew 0.383 ns (over); adc 0.793 to 0.871 ns; equal in all four | `make clock-regions` |
+| regional enables at their gates' own clock | met | +2.951 ns (slow), +6.093 ns (fast) worst | `make clock-regions` |
+| gated core_clk flops | at least 90% | 99.5% (15,679 of 15,751) | `make clock-regions` |
+| flat timing, both levels, sign-off's RC | met | setup -0.029 ns, hold +0.043 ns | `make checks-flat-timing` |
+| DRC, LVS, antenna | clean | pass at both levels (kit's main and extra rules) | sign-off |
+| IR drop | 1.0% a level | 0.05% partition, 0.32% top | sign-off |
+| power, workload | | 22.2 mW a partition, 97.4 mW the top | sign-off |
+| scan flush, every chain | no bit lost | pass, 4 partition and 20 top chains | own check |
 
 ## Status
 
 The RTL was frozen at commit `bde26a3`. Four changes followed, each from a
-failing run of the top-level testbench and cited in its commit: the
-partition gates stay open for the two edges that carry a new rate level
-(`3c73412`), an adc reset clears the lost-count snapshot (`313ecf5`), the
-bridge keeps its answer through a core reset (`4ea2066`), and the framer's
-gate opens on the first edge of a link reset (review row T4). The layout
-runs and the landing-check figures above predate the last of these. On
-its commit (`3da5282`), sign-off's bench check passed all 12 runs at both levels, and
-`make rate-bound`, its bad input, `make fourstate` and the model test
-passed. The top's coverage is unchanged at 99.27% of lines and 97.71% of
-branches. The partition's coverage, mutants, the netlist runs and the
-layout were not run again on it.
+failing run of the top-level testbench or a review finding and cited in its
+commit: the partition gates stay open for the two edges that carry a new
+rate level (`3c73412`), an adc reset clears the lost-count snapshot
+(`313ecf5`), the bridge keeps its answer through a core reset (`4ea2066`),
+and the framer's gate opens on the first edge of a link reset (`3da5282`,
+review row T4). sign_01 includes all four.
 
 Closed in this round:
-- Setup on the long top returns at sign-off's RC: the ECO's timing rounds
-  extract the routed layout, scale it to sign-off's maximum and minimum RC
-  and repair each corner and mode in a session of its own
-  (`flow/common/eco_rounds.py`); repeaters every 441 um on the strip's long
-  wires; top_12 meets setup (+0.029 ns) and hold (+0.033 ns) at sign-off.
-- The framer's regional gate drives its tree's root buffer beside it, which
-  stands FIRM so that the tree builder leaves it there (top_12 passes the
-  load check).
-- The flat checks and the partition's timing views at sign-off's RC: on
-  top_11's layout the flat check read -0.253 ns where sign-off read
-  -0.260 ns.
-- The rate bound end to end, by a check run in every run of the top-level
-  bench (`make rate-bound`, seen failing with a bound of 4).
-- The lost count behind a closed gate (interface and review row T2).
-- The reset sweeps of the specification's verification section, all in the
-  top-level bench's runs, and the mutant figures of the own bench alone.
+- Clock-pin slew: every pin over the bar in top_14 sat behind a long
+  unbuffered clock wire. The roots feed a tap per column and per 450 um of
+  the north strip over buffered branches, trunk stages are 500 um apart,
+  and no root net is left to the tree builder (top_15, sign_01: sign-off's
+  clocks check passes, 28 of 28).
 - A link reset with the framer's gate closed and the write pointer at 768
   or more no longer sets level 3 and its interrupt for one cycle (review
-  row T4). The levels run's `link_gate` case covers it, and it failed on
-  the RTL before the fix.
+  row T4, the levels run's `link_gate` case, which failed before the fix).
+- The partition's crossing entry names the read pointer's shared top
+  register (sign_01 failed on it; `--only crossings` passes on its netlist).
+- The top's ECO runs up to three timing rounds: sign_01's two left
+  -0.029 ns; a third round on its database reached +0.073 ns (scratch run,
+  `runs/sign_01.rst`). The design has not been rebuilt with it.
+- Earlier in this round: setup on the long top returns at sign-off's RC,
+  hold in shift, the framer's root buffer, the flat checks at sign-off's
+  RC, the rate bound end to end, the lost count behind a closed gate and the
+  reset sweeps (runs top_12 and top_14, `doc/design_review.rst`).
 
 Open:
-- Clock-pin slew at typical (`signoff/pending`): 558.0 ps on 4 pins in
-  top_14 (350.0 ps on 13 in top_12, 418.5 ps on 18 in top_11). The four are
-  ungated sinks in the north strip near partitions 2 and 3 whose leaves also
-  drive a buffer, which the leaf split does not yet take.
-- `make signoff` from a clean checkout, which gives both levels' layouts of
-  this RTL and the signing figures.
+- Partition electrical (`signoff/pending`): three SRAM outputs at 71.81 fF
+  against 64 fF. The ECO's timing rounds now count slew and load misses,
+  but on the partition their routing session left a net without a wire,
+  so the partition's ECO does not use them yet (review row L6).
+- Own clock checks on sign_01 (review row L9): `core_clk` skew 0.837 ns
+  against 0.7 ns, from ungated top flops on the top's taps that arrive
+  early; the partition's own `core_clk` skew 0.383 ns against 0.35 ns.
+- `make signoff` must run again on this commit's flow: nothing after
+  `5ed6d2d` has been through a whole run. `make release` has never run; in
+  sign_01 its first form stopped at once (a release run may not record)
+  and kept make from starting the own checks, which were run by hand.
 - The hand-off LEF obstructs the whole bounding box on every layer, the
   notch included, so the chip must take the outline from the integration
   notes. The hand-off SDCs source the sign-off command's `sdc.tcl` for
   `at_mean_arrival`, so they read only where it is installed.
-- The clock points now aim at the latest point (4.707 ns at the tree step
-  of top_14), 0.4 ns under the 5.1 ns insertion limit before routing;
-  top_14 was not measured with `make clock-regions`.
-- Mutant survivors, judged by reasoning or by scratch runs of their change:
-  top 9 and 12 show at no port; partition 14, 21, 28 and 109 (see the bench
-  commit `11949ea`).
+- Mutant survivors in sign_01, each still without a test that catches
+  it: top 9, 12, 22 and 26 and control mutant 90, partition 14, 21 and 28
+  and control mutant 109. The own bench alone still reaches the bars at
+  both levels.
+- The figures in `doc/clocking.rst` and `doc/integration.rst` are those of
+  runs top_11 and top_12, before the trunk changes; sign_01's clock table
+  is in `runs/sign_01_clock_regions.txt`.
 
 Not checked: the kit's density rules (`[decks] density` is not set), the
 inside of the SRAMs (black boxes for DRC and LVS), and power with glitches.
@@ -145,14 +138,15 @@ check, the floorplan and scan check (and its expected failure on a bad
 settings file), and `signoff run --early` at both levels.
 
 The whole build, from the committed files to GDS at both levels, the
-hand-off views, both sign-off runs and the project's own checks:
+hand-off views, both sign-off runs and the project's own checks, and the
+release bars on the same layouts:
 
-    make -j2 signoff
+    make -j4 signoff release SIGNOFF_CORES=4
 
 The partition's sign-off runs beside the top's flow. Each sign-off's exit
 status is kept, every own check runs even when one fails, and the target
-fails at the end if anything did. By the stage times of the runs so far it
-takes about three and a half hours.
+fails at the end if anything did. Run sign_01 took 3 h 22 min to the end
+of the top's sign-off.
 
 Hand-off views, in `build/handoff/` (generated, not committed): for each
 level the GDS, LEF, netlist, the SDC of the func and shift modes, and at the
