@@ -8,9 +8,8 @@ buffered branches, which the flow lays before the tree builder runs.
 ``link_clk`` and ``hclk`` stay in the top column, and the tree builder
 builds them from their ports.
 
-The measured figures come from run ``top_11`` (the top of commit ``57bbea6``
-with the ECO of ``d303ef6``, on the partition of run ``part_06``). They are
-refreshed from later runs, so each table names its run.
+The measured figures come from run ``sign_01``, the clean ``make signoff``
+of commit ``5ed6d2d`` at both levels; each table names its run.
 
 Trunks
 ------
@@ -19,7 +18,8 @@ core_clk
 ~~~~~~~~
 
 The trunk is laid by ``flow/iquique_cmp/clock_trunk.tcl`` after placement,
-and the places below are those of run ``top_11``.
+and the places below are those of runs ``top_11`` and ``sign_01``, which
+share the floorplan.
 ``flow/iquique_cmp/clock_root.tcl`` has already placed the regional gates,
 and ``flow/iquique_cmp/clock_balance.tcl`` pads the top's own groups once the
 trees are built.
@@ -168,162 +168,165 @@ The table is written to ``build/checks/clock_regions/regions.txt``.
 Regions
 ~~~~~~~
 
-Latency of each region, run ``top_11``. A range runs from the earliest to the
-latest sink of the region. The partition pin is measured at the loads of its
-net inside the partition, since OpenSTA keeps no arrival at a hierarchical
-pin.
+Latency of each region, run ``sign_01`` (commit ``5ed6d2d``). A range runs
+from the earliest to the latest sink of the region. The partition pin is
+measured at the loads of its net inside the partition, since OpenSTA keeps
+no arrival at a hierarchical pin. The whole table is in
+``runs/sign_01_clock_regions.txt``.
 
 =====================================================  ================  ================
 region                                                 slow, max RC      fast, min RC
 =====================================================  ================  ================
-``core_clk`` port to root (port buffer output)         0.165             0.066
-root to regional gate output, ``u_partition0``         0.204             0.087
-root to regional gate output, ``u_partition1``         0.200             0.086
-root to regional gate output, ``u_partition2``         0.204             0.087
-root to regional gate output, ``u_partition3``         0.195             0.084
-root to regional gate output, top                      1.442             0.420
-regional gate to partition pin, ``u_partition0``       2.097             0.883
-regional gate to partition pin, ``u_partition1``       2.116             0.890
-regional gate to partition pin, ``u_partition2``       2.129             0.895
-regional gate to partition pin, ``u_partition3``       2.143             0.910
-partition pin to leaves, ``u_partition0`` (3,783)      1.370 to 1.612    0.575 to 0.676
-partition pin to leaves, ``u_partition1`` (3,783)      1.371 to 1.613    0.575 to 0.676
-partition pin to leaves, ``u_partition2`` (3,783)      1.371 to 1.613    0.575 to 0.676
-partition pin to leaves, ``u_partition3`` (3,783)      1.370 to 1.612    0.575 to 0.676
-top's gate to leaves, no local gate (41)               2.146 to 2.317    0.923 to 1.012
-top's gate to leaves, behind local gates (374)         2.389 to 2.689    1.020 to 1.126
-root to leaves, top's tap, ungated (71)                3.503 to 3.703    1.523 to 1.617
-root to leaves, top's tap, behind local gates (154)    3.457 to 3.592    1.509 to 1.563
-``adc_clk`` port to root (port buffer output)          0.141             0.061
-root to partition pin, ``u_partition0``                0.905             0.385
-root to partition pin, ``u_partition1``                0.877             0.373
-root to partition pin, ``u_partition2``                0.852             0.363
-root to partition pin, ``u_partition3``                0.837             0.356
-partition pin to leaves, each partition (133 each)     0.767 to 0.876    0.323 to 0.361
-root to leaves, top (6)                                1.572 to 1.848    0.658 to 0.799
-``link_clk`` port to leaves, ungated (114)             0.900 to 1.088    0.371 to 0.434
-``link_clk`` port to leaves, behind local gates (22)   0.841 to 0.845    0.346 to 0.349
-``hclk`` port to leaves, ungated (42)                  0.930 to 1.046    0.381 to 0.428
-``hclk`` port to leaves, behind local gates (78)       0.941 to 1.048    0.379 to 0.425
+``core_clk`` port to root (port buffer output)         0.141             0.060
+root to regional gate output, ``u_partition0``         0.149             0.066
+root to regional gate output, ``u_partition1``         0.154             0.068
+root to regional gate output, ``u_partition2``         0.144             0.065
+root to regional gate output, ``u_partition3``         0.152             0.068
+root to regional gate output, top                      1.222             0.520
+regional gate to partition pin, ``u_partition0``       2.450             1.019
+regional gate to partition pin, ``u_partition1``       2.483             1.028
+regional gate to partition pin, ``u_partition2``       2.560             1.049
+regional gate to partition pin, ``u_partition3``       2.570             1.062
+partition pin to leaves, ``u_partition0`` (3,783)      1.508 to 1.890    0.629 to 0.784
+partition pin to leaves, ``u_partition1`` (3,783)      1.508 to 1.891    0.630 to 0.784
+partition pin to leaves, ``u_partition2`` (3,783)      1.509 to 1.892    0.630 to 0.784
+partition pin to leaves, ``u_partition3`` (3,783)      1.508 to 1.891    0.629 to 0.784
+top's gate to leaves, no local gate (41)               2.619 to 3.020    1.086 to 1.265
+top's gate to leaves, behind local gates (374)         2.599 to 2.936    1.078 to 1.226
+root to leaves, top's taps, ungated (72)               3.775 to 4.351    1.602 to 1.816
+root to leaves, top's taps, behind local gates (154)   4.093 to 4.306    1.740 to 1.826
+``adc_clk`` port to root (port buffer output)          0.139             0.060
+root to partition pin, ``u_partition0``                1.098             0.467
+root to partition pin, ``u_partition1``                1.102             0.461
+root to partition pin, ``u_partition2``                1.060             0.446
+root to partition pin, ``u_partition3``                1.039             0.445
+partition pin to leaves, each partition (133 each)     0.793 to 0.871    0.332 to 0.368
+root to leaves, top (6)                                1.910 to 1.963    0.790 to 0.812
+``link_clk`` port to leaves, ungated (114)             0.918 to 1.410    0.382 to 0.590
+``link_clk`` port to leaves, behind local gates (22)   0.866 to 0.871    0.361 to 0.363
+``hclk`` port to leaves, ungated (42)                  0.836 to 0.979    0.348 to 0.409
+``hclk`` port to leaves, behind local gates (78)       0.771 to 0.988    0.321 to 0.414
 =====================================================  ================  ================
 
-The numbers in brackets count the flop and SRAM clock pins of the region. The
-top's regional gate is slow to switch, 1.442 ns after the root against about
-0.2 ns for the partitions' gates, because it drives 305.9 fF to its tree's
-root buffer, which the tree builder moved 2,027 um away into the north strip
-(see :doc:`design_review`, row L3).
+The numbers in brackets count the flop and SRAM clock pins of the region.
+The top's regional gate reads 1.222 ns after the root because the pad cells
+that bring its tree to the partitions' arrival stand at its clock input.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 Insertion and skew of each domain over every flop and SRAM clock pin, run
-``top_11``:
+``sign_01``:
 
 =============  ===========  ========================  ========================  ==============
 clock          limit (ns)   slow, max RC (ns)         fast, min RC (ns)         sinks
 =============  ===========  ========================  ========================  ==============
-``core_clk``   5.1          3.622 to 4.296, 0.675     1.409 to 1.735, 0.327     15,772 (22
+``core_clk``   5.1          3.916 to 4.753, 0.837     1.659 to 1.974, 0.315     15,773 (22
                                                                                 SRAM pins)
-``adc_clk``    5.1          1.713 to 1.989, 0.276     0.719 to 0.860, 0.141     538 (4)
-``link_clk``   3.0          0.841 to 1.088, 0.248     0.346 to 0.434, 0.088     136 (2)
-``hclk``       3.0          0.930 to 1.048, 0.118     0.379 to 0.428, 0.049     120
+``adc_clk``    5.1          1.971 to 2.111, 0.140     0.837 to 0.896, 0.058     538 (4)
+``link_clk``   3.0          0.866 to 1.410, 0.544     0.361 to 0.590, 0.229     136 (2)
+``hclk``       3.0          0.771 to 0.988, 0.217     0.321 to 0.414, 0.093     120
 =============  ===========  ========================  ========================  ==============
 
-The last figure of each range is the skew, against the 0.7 ns limit. Every
-domain meets both limits at both corners. ``core_clk`` keeps only 25 ps of its
-skew limit at the slow corner with maximum RC. Its earliest sinks are the
-top's tap region behind local gates (3.622 ns) and its latest are the local
-gates below the top's regional gate (4.296 ns), so the slow top gate sets the
-margin. The project's flat clock check reads the flow's nominal extraction
-and gives 0.530 ns for the same layout (README).
+The last figure of each range is the skew, against the 0.7 ns limit.
+``core_clk`` misses it at the slow corner with maximum RC by 137 ps: its
+earliest sinks are ungated top flops below the top's taps (from 3.916 ns,
+``u_bridge.cfg_valid[2]``), whose leaves the balancing step left up to
+0.575 ns apart, and its latest are the partitions' registers (4.753 ns),
+whose own tree spreads by 0.383 ns. Sign-off's clocks check passes on the
+same layout (28 of 28 items).
 
 Trunk arrivals and the partition budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clock arrivals at the four partition pins, run ``top_11``:
+Clock arrivals at the four partition pins, run ``sign_01``:
 
 =============  ===============================  ===============================
 clock          slow, max RC (ns)                fast, min RC (ns)
 =============  ===============================  ===============================
-``core_clk``   2.466, 2.481, 2.497, 2.503       1.035, 1.042, 1.048, 1.060
-               (spread 37 ps)                   (spread 24 ps)
-``adc_clk``    1.047, 1.018, 0.993, 0.979       0.446, 0.433, 0.423, 0.416
-               (spread 68 ps)                   (spread 30 ps)
+``core_clk``   2.740, 2.779, 2.845, 2.862       1.145, 1.157, 1.174, 1.191
+               (spread 122 ps)                  (spread 45 ps)
+``adc_clk``    1.237, 1.240, 1.199, 1.178       0.527, 0.521, 0.506, 0.505
+               (spread 63 ps)                   (spread 22 ps)
 =============  ===============================  ===============================
 
-The ``core_clk`` arrivals lie within the 150 ps window, and the trunk takes
-2.503 ns of its 2.6 ns share at the slow corner. The ``adc_clk`` trunk takes
-1.047 ns of 1.6 ns.
+The ``core_clk`` arrivals lie within the 150 ps window. The trunk takes
+2.862 ns at the slow corner, over its 2.6 ns share, since the points now aim
+at the latest point and the ECO brings the partition pins to the top's
+registers; the insertion limit still holds. The ``adc_clk`` trunk takes
+1.240 ns of 1.6 ns.
 
 The partition's own insertion and skew, from its clock pin to its registers,
-in each of the four placements, run ``top_11``:
+in each of the four placements, run ``sign_01``:
 
 =============  ============  =======================  =======================
 clock          budget (ns)   slow, max RC (ns)        fast, min RC (ns)
 =============  ============  =======================  =======================
-``core_clk``   2.2, 0.35     1.370 to 1.613, 0.242    0.575 to 0.676, 0.101
-``adc_clk``    1.8, 0.35     0.767 to 0.876, 0.109    0.323 to 0.361, 0.038
+``core_clk``   2.2, 0.35     1.508 to 1.892, 0.383    0.629 to 0.784, 0.154
+``adc_clk``    1.8, 0.35     0.793 to 0.871, 0.077    0.332 to 0.368, 0.036
 =============  ============  =======================  =======================
 
-The four placements agree to within 1 ps, since the partition is one routed
-database and each placement reads the same extraction.
+The partition's ``core_clk`` skew misses its 0.35 ns budget by 33 ps in all
+four placements (the partition was rebuilt on the changed RTL; top_11's
+layout read 0.242 ns). The four placements agree to within 2 ps, since the
+partition is one routed database and each placement reads the same
+extraction.
 
 Regional enables
 ~~~~~~~~~~~~~~~~
 
 Setup and hold of each regional gate's enable against the gate's own clock,
-run ``top_11``. The five enable registers sit together beside their gates
+run ``sign_01``. The five enable registers sit together beside their gates
 and their clocks arrive together.
 
 ==================  ================  ================  ===========  ===========  ==========
 gate                register clock    enable at gate    gate clock   setup slack  hold slack
 ==================  ================  ================  ===========  ===========  ==========
 slow, max RC
-``u_partition0``    3.867             4.418             0.168        3.800        3.921
-``u_partition1``    3.867             4.435             0.168        3.787        3.919
-``u_partition2``    3.867             4.488             0.168        3.722        3.992
-``u_partition3``    3.867             4.371             0.169        3.865        3.838
-top                 3.867             4.519             0.169        3.684        4.027
+``u_partition0``    4.324             5.116             0.132        2.951        4.683
+``u_partition1``    4.324             4.818             0.132        3.348        4.302
+``u_partition2``    4.324             5.038             0.132        3.185        4.456
+``u_partition3``    4.324             4.914             0.132        3.234        4.431
+top                 4.324             4.923             1.060        4.157        3.416
 fast, min RC
-``u_partition0``    1.669             1.886             0.074        6.373        1.622
-``u_partition1``    1.669             1.894             0.074        6.366        1.626
-``u_partition2``    1.669             1.910             0.074        6.347        1.645
-``u_partition3``    1.669             1.871             0.074        6.390        1.601
-top                 1.669             1.920             0.074        6.337        1.656
+``u_partition0``    1.849             2.137             0.059        6.093        1.882
+``u_partition1``    1.849             2.046             0.059        6.195        1.779
+``u_partition2``    1.849             2.125             0.059        6.131        1.842
+``u_partition3``    1.849             2.078             0.059        6.160        1.815
+top                 1.849             2.082             0.452        6.551        1.384
 ==================  ================  ================  ===========  ===========  ==========
 
 The gate clock is the early arrival at the gate's clock pin, which is the one
-that the setup check uses. The register arrives about 0.9 ns earlier than the
-plan's 4.8 ns, so the enables keep 3.68 ns of slack, more than the 3 ns that
-the budget expects.
+that the setup check uses. The register arrives about 0.5 ns earlier than the
+plan's 4.8 ns; the enables keep at least 2.951 ns of setup slack, where the
+budget expected about 3 ns.
 
 Gated flops
 ~~~~~~~~~~~
 
 ``core_clk`` flops behind a regional or local gate, against the share that
-:doc:`specification` asks for under Clock gating, run ``top_11`` (the same at
-both corners):
+:doc:`specification` asks for under Clock gating, run ``sign_01`` (the same
+at both corners):
 
 ====================  =========================
 region                gated flops
 ====================  =========================
 each partition        3,778 of 3,778
-top                   567 of 638
-block                 15,679 of 15,750 (99.5%)
+top                   567 of 639
+block                 15,679 of 15,751 (99.5%)
 ====================  =========================
 
-The 71 ungated flops of the top are the ungated sinks of the top's tap in the
-regions table: the regional enable registers, the synchronizers and the rate
-monitor.
+The 72 ungated flops of the top are the ungated sinks of the top's taps in
+the regions table: the regional enable registers, the synchronizers, the
+bridge's configuration valid flags and the rate monitor.
 
 Not measured here
 -----------------
 
 The script measures latency and does not judge slew or load, which sign-off
-checks. In ``top_11`` two clock items stay open, each in ``signoff/pending``:
-the top's regional gate drives 305.9 fF against 300 fF, and 18 sparse leaves
-of the top reach 418.5 ps of slew at the typical corner against 150 ps. The
-typical corner is not measured here.
+checks and ``make checks-clock-slew`` reads at every tree pin (sign_01:
+111.2 ps worst at typical, against 150 ps). The typical corner is not
+measured here.
 
 Refreshing the figures
 ----------------------
@@ -333,7 +336,7 @@ then run:
 
 .. code-block:: text
 
-   make clock-regions CLOCK_REGIONS_RUN=top_12
+   make clock-regions CLOCK_REGIONS_RUN=sign_02
 
 The run name goes into the table's header. Copy the figures into this
 document and replace the run name in every caption. ``make

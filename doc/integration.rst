@@ -5,9 +5,9 @@ Integration notes
 edge and the uplink serializer and chip fabric on its west edge. It is an
 L-shaped hard block with a bounding box of 5,442.24 x 1,905.12 um, with
 ``cmp_partition`` placed four times inside it. The ports and their function
-are in :doc:`interface`. The figures here come from the final layout of run
-``top_11`` (commit ``57bbea6`` with the ECO of ``d303ef6``, on the partition
-of run ``part_06``), and each table names its run.
+are in :doc:`interface`. The figures here come from the final layouts of run
+``sign_01`` (the clean ``make signoff`` of commit ``5ed6d2d``), except where
+a table names an earlier run.
 
 Outline and pins
 ----------------
@@ -45,15 +45,15 @@ block's registers, not from the port.
 
 Latency from the clock port to the block's flop and SRAM clock pins, as
 measured by ``make clock-regions`` with each port driven by a
-``sg13g2_buf_4`` as the constraints assume (run ``top_11``):
+``sg13g2_buf_4`` as the constraints assume (run ``sign_01``):
 
 ============  ==========  =====================  =====================  =====================
 clock         frequency   pin                    slow, max RC (ns)      fast, min RC (ns)
 ============  ==========  =====================  =====================  =====================
-core_clk      117.5 MHz   west, y = 952.56       3.622 to 4.296         1.409 to 1.735
-adc_clk       40 MHz      south, x = 2,990.40    1.713 to 1.989         0.719 to 0.860
-link_clk      80 MHz      west, y = 962.64       0.841 to 1.088         0.346 to 0.434
-hclk          50 MHz      west, y = 942.48       0.930 to 1.048         0.379 to 0.428
+core_clk      117.5 MHz   west, y = 952.56       3.916 to 4.753         1.659 to 1.974
+adc_clk       40 MHz      south, x = 2,990.40    1.971 to 2.111         0.837 to 0.896
+link_clk      80 MHz      west, y = 962.64       0.866 to 1.410         0.361 to 0.590
+hclk          50 MHz      west, y = 942.48       0.771 to 0.988         0.321 to 0.414
 ============  ==========  =====================  =====================  =====================
 
 Budget these latencies in your clock tree, the whole range at each corner.
@@ -150,8 +150,8 @@ no strap end.
 The block's static drop limit is 2% of the supply on each rail, shared as
 1.0% in the top, from the strap ends to the partitions' pins, and 1.0% in the
 partition, from its pins to its cells. The top passes sign-off's IR check fed
-at those points (run ``top_11``), and the partition passes its own (run
-``part_06``). Your own drop budget therefore ends at the strap ends.
+at those points (run ``sign_01``: 0.32%), and the partition passes its own
+(0.05%). Your own drop budget therefore ends at the strap ends.
 
 Where your TopMetal2 lines wider than 5 um run beside the block's straps for
 over 50 um, keep 5 um between them (the kit's rule TM2.bR).
@@ -204,10 +204,11 @@ characterized at -55 C for the fast corner. The SDCs source the sign-off
 command's port-budget helper (``/opt/signoff/sdc.tcl``) for
 ``at_mean_arrival``, so they read only where that file is installed.
 
-The top's timing is not signed off. Sign-off of run ``top_11`` misses setup
-at the slow corner with maximum RC by 0.166 ns and shift hold at the fast
-corner by 0.079 ns, and the hand-off views carry those paths as they are
-(see ``signoff/pending``).
+Neither level is signed off. In run ``sign_01`` the top misses setup at the
+slow corner with maximum RC by 0.029 ns on one endpoint, and three SRAM
+outputs in the partition drive up to 71.81 fF against 64 fF; the hand-off
+views carry them as they are (see ``runs/sign_01.rst`` and
+``signoff/pending``).
 
 Decoding the uplink
 -------------------
