@@ -92,8 +92,8 @@ Scan
 Scan is full and mux-based, with 20 chains at the top. Each chain holds flops
 of one clock only. Chains 0 to 15 run through the partitions, four in each
 partition ``p`` on top chains ``4p`` to ``4p+3``. The lengths below were
-traced with ``flow/scan/scan_chains.py`` on the final netlists of runs
-``top_11`` and ``part_06``:
+traced with ``flow/scan/scan_chains.py`` on the final netlists of run
+``sign_01``:
 
 ==============  ============  =======================================
 chain           clock         flops
@@ -102,13 +102,13 @@ chain           clock         flops
 ``4p+1``        core_clk      1,259 (partition ``p`` chain 1)
 ``4p+2``        core_clk      1,260 (partition ``p`` chain 2)
 ``4p+3``        adc_clk       132 (partition ``p`` chain 3)
-16              core_clk      638 (top)
+16              core_clk      639 (top)
 17              adc_clk       6 (top)
 18              link_clk      134 (top)
 19              hclk          120 (top)
 ==============  ============  =======================================
 
-The 20 chains hold 16,538 flops. Shift runs at 25 MHz (40 ns) on all four
+The 20 chains hold 16,539 flops. Shift runs at 25 MHz (40 ns) on all four
 clock ports with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` selects
 the scan input at every scan flop and forces every clock gate open.
 ``test_mode`` passes the reset pins to the flops past their synchronizers.

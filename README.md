@@ -108,9 +108,6 @@ Open:
   it: top 9, 12, 22 and 26 and control mutant 90, partition 14, 21 and 28
   and control mutant 109. The own bench alone still reaches the bars at
   both levels.
-- `doc/clocking.rst` and `doc/integration.rst` give sign_01's clock,
-  pin and IR figures; the scan chain lengths in the integration notes are
-  still those traced on top_11 and part_06.
 
 Not checked: the kit's density rules (`[decks] density` is not set), the
 inside of the SRAMs (black boxes for DRC and LVS), and power with glitches.
