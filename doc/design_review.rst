@@ -341,9 +341,12 @@ in ``runs/``, not here.
      - serious
      - open (``cmp_partition:electrical:capacitance/*``): the ECO's timing
        rounds now count slew and load misses at the slow corner as failing
-       and saw these three pins on the partition, but their routing session
-       left ``status_pending`` without a wire, so the partition does not
-       use them yet.
+       and saw these three pins on the partition. In a first trial their
+       routing session left the buffered port net ``status_pending``
+       without a wire; with the port nets held from repair the session
+       routed, but ``repair_design`` left the three SRAM outputs over their
+       limit (round 2 still counted 3 load and 1 slew misses). The
+       partition's ECO does not use the rounds yet.
      - partition sign-off
    * - L7
      - Sign-off's crossing check finds ``u_buffer.read_pointer[9]`` feeding

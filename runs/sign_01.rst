@@ -96,9 +96,12 @@ The two misses of the partition
   the slow corner's RC as failing (``flow/common/eco_rounds.py``), so that
   the setup step's ``repair_design`` mends them. Run on this partition in
   the working folder, the rounds saw exactly these 3 pins, but the routing
-  session after the repair (212 cells) left ``status_pending`` without a
-  wire and stopped, so the partition's ECO does not yet use the rounds.
-  Open.
+  session after the repair (212 cells) left the buffered port net
+  ``status_pending`` without a wire and stopped. A second trial held the
+  port nets from repair and routed (203 cells), but its next extraction
+  still counted the 3 load misses and one slew miss: ``repair_design``
+  does not mend these SRAM outputs. The partition's ECO does not use the
+  rounds. Open.
 
 The top's miss
 --------------

@@ -91,8 +91,10 @@ Closed in this round:
 Open:
 - Partition electrical (`signoff/pending`): three SRAM outputs at 71.81 fF
   against 64 fF. The ECO's timing rounds now count slew and load misses,
-  but on the partition their routing session left a net without a wire,
-  so the partition's ECO does not use them yet (review row L6).
+  but tried on the partition their `repair_design` left the three outputs
+  over the limit, so the partition's ECO does not use them yet (review row
+  L6). The next step is a buffer placed by script at each SRAM output
+  whose net is over the limit.
 - Own clock checks on sign_01 (review row L9): `core_clk` skew 0.837 ns
   against 0.7 ns, from ungated top flops on the top's taps that arrive
   early; the partition's own `core_clk` skew 0.383 ns against 0.35 ns.
