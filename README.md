@@ -128,7 +128,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's round trip, `signoff run --only lock,design,bench`,
+On a clean clone of commit `729ac3a` it passed in 31 minutes. It runs the
+model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
 `signoff/iquique_cmp_early.toml`, which takes the partition as a black
 box), the four-state run and the rate-bound runs with their expected
