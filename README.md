@@ -25,7 +25,7 @@ pin slew among them. Release 1.0 has not been made.
 ## Targets and measured results
 
 Figures come from run sign_01 (commit `5ed6d2d`, both levels built and
-signed off in one clean run) unless the source column says otherwise.
+put through sign-off in one clean run) unless the source column says otherwise.
 Figures marked *estimate* rest on an abstract or a typical-only view. The
 die is 1,185.815 um square for the partition and 5,442.24 x 1,905.12 um
 for the top.
