@@ -146,15 +146,29 @@ partition-gds: partition-final
 
 # Buffer the SRAM pins whose slew the routed layout puts near their limit,
 # and the SRAM outputs whose load it puts near theirs (44 fF of the 64 fF
-# limit at the flow's extraction), in a flow variant of its own, and finish
-# that variant
+# limit at the flow's extraction), then pad the core_clk sinks that arrive
+# early, in a flow variant of its own, and finish that variant.
+#
+# The pads: the stock tree spread the partition's core_clk sinks over
+# 0.381 ns at sign-off's maximum RC (run sign_02), against the 0.35 ns
+# share of the domain's window that each partition may take. Every group of
+# sinks more than 0.30 ns before the latest gets a pad (sg13g2_buf_2 in front
+# of a leaf buffer that drives only sinks, else sg13g2_buf_4 driving the
+# early sinks from their net), kept where its registers keep positive hold
+# at the fast corner and 0.10 ns of setup at the slow one; hold is then
+# repaired to 0.04 ns in both modes. The stage fails above 0.33 ns.
 PARTITION_ECO = $(PARTITION_WORK)/results/ihp-sg13g2/cmp_partition/eco
 PARTITION_ECO_ORFS = $(PARTITION_ORFS) FLOW_VARIANT=eco
+PARTITION_PAD_ARGS = --clock core_clk --window 0.30 --limit 0.33 --pad-cell sg13g2_buf_2 --split-cell sg13g2_buf_4 \
+  --hold-margin 0.04 --setup-margin 0.10
+PARTITION_PAD_FACTS = pads="$(PARTITION_PAD_ARGS)"
 .PHONY: partition-eco partition-eco-run
 partition-eco: partition-gds
 	$(PARTITION_STAGE) $(PARTITION_STAMPS)/eco \
 	  --inputs $(PARTITION_STAMPS)/gds flow/common/eco_pin_buffers.tcl constraints/cmp_partition/func.sdc \
-	  --facts $(PARTITION_FACTS) \
+	    constraints/cmp_partition/shift.sdc flow/common/eco_clock_pads.py flow/common/eco_clock_pads.tcl \
+	    flow/common/eco_extract.tcl flow/common/eco_repair.tcl flow/common/eco_route.tcl flow/common/rc_corner.py \
+	  --facts $(PARTITION_FACTS) $(PARTITION_PAD_FACTS) \
 	  -- $(MAKE) -j1 --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) partition-eco-run
 
 partition-eco-run:
@@ -165,7 +179,13 @@ partition-eco-run:
 	  ECO_SDC=constraints/cmp_partition/func.sdc ECO_LIBS="$(PARTITION_SLOW_LIBS)" ECO_SLEW_NS=0.45 \
 	  ECO_OUT_CAP_FF=44 ECO_FASTROUTE=flow/cmp_partition/fastroute.tcl \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" PLATFORM_DIR=$(PARTITION_PLATFORM) \
-	  ECO_OUT=$(PARTITION_ECO)/6_1_fill.odb $(PARTITION_OPENROAD) flow/common/eco_pin_buffers.tcl
+	  ECO_OUT=$(PARTITION_ECO)/6_0_pins.odb $(PARTITION_OPENROAD) flow/common/eco_pin_buffers.tcl
+	$(PYTHON) flow/common/eco_clock_pads.py --odb $(PARTITION_ECO)/6_0_pins.odb --out $(PARTITION_ECO)/6_1_fill.odb \
+	  --work $(PARTITION_ECO)/pads $(PARTITION_PAD_ARGS) --rules $(PARTITION_PLATFORM)/rcx_patterns.rules \
+	  --setrc $(PARTITION_PLATFORM)/setRC.tcl --slow-libs "$(PARTITION_SLOW_LIBS)" --fast-libs "$(PARTITION_FAST_LIBS)" \
+	  --func-sdc constraints/cmp_partition/func.sdc --shift-sdc constraints/cmp_partition/shift.sdc \
+	  --fastroute flow/cmp_partition/fastroute.tcl --fill-cells "sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	  --threads $(PARTITION_CORES)
 	$(PARTITION_ECO_ORFS) do-6_report do-gds
 
 # Abstract for the top: LEF and one Liberty per corner, each corner in a
