@@ -92,6 +92,14 @@ handoff_views = VIEWS_ODB=$(if $(filter iquique_cmp,$(1)),$(TOP_ECO_RESULTS),$(P
   VIEWS_LIBS="$(HANDOFF_CELLS)_$(3).lib $(HANDOFF_SRAM)_512x32_c2_bm_bist_$(4).lib $(HANDOFF_SRAM)_512x16_c2_bm_bist_$(4).lib $(5)" \
   env -u FLOW_SCAN_FREE openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/common/views_abstract.tcl
 
+# One mode's SDC with the helper's reference pins written out, chosen at the
+# slow corner: level, mode, Liberty of the blocks inside
+handoff_sdc = STANDALONE_ODB=$(if $(filter iquique_cmp,$(1)),$(TOP_ECO_RESULTS),$(PARTITION_ECO_RESULTS))/6_final.odb \
+  STANDALONE_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef STANDALONE_SDC=constraints/$(1)/$(2).sdc \
+  STANDALONE_OUT=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+  STANDALONE_LIBS="$(HANDOFF_CELLS)_slow_1p08V_125C.lib $(HANDOFF_SRAM)_512x32_c2_bm_bist_slow_1p08V_125C.lib $(HANDOFF_SRAM)_512x16_c2_bm_bist_slow_1p08V_125C.lib $(3)" \
+  env -u FLOW_SCAN_FREE openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/common/sdc_standalone.tcl
+
 .PHONY: handoff handoff-check handoff-check-bad-input signoff
 handoff: partition-views top-eco
 	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP)
@@ -103,8 +111,8 @@ handoff: partition-views top-eco
 	$(call handoff_views,cmp_partition,slow,slow_1p08V_125C,slow_1p08V_125C)
 	$(call handoff_views,cmp_partition,typ,typ_1p20V_25C,typ_1p20V_25C)
 	$(call handoff_views,cmp_partition,fast,fast_1p32V_m40C,fast_1p32V_m55C)
-	cp constraints/cmp_partition/func.sdc $(HANDOFF_PARTITION)/cmp_partition_func.sdc
-	cp constraints/cmp_partition/shift.sdc $(HANDOFF_PARTITION)/cmp_partition_shift.sdc
+	$(call handoff_sdc,cmp_partition,func)
+	$(call handoff_sdc,cmp_partition,shift)
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_TOP)/iquique_cmp.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF_TOP)/iquique_cmp.v
 	$(HANDOFF_RC) $(TOP_ECO_RESULTS)/6_final.spef slow $(HANDOFF_TOP)/iquique_cmp_slow.spef
@@ -113,8 +121,10 @@ handoff: partition-views top-eco
 	$(call handoff_views,iquique_cmp,slow,slow_1p08V_125C,slow_1p08V_125C,$(HANDOFF_PARTITION)/cmp_partition_slow.lib)
 	$(call handoff_views,iquique_cmp,typ,typ_1p20V_25C,typ_1p20V_25C,$(HANDOFF_PARTITION)/cmp_partition_typ.lib)
 	$(call handoff_views,iquique_cmp,fast,fast_1p32V_m40C,fast_1p32V_m55C,$(HANDOFF_PARTITION)/cmp_partition_fast.lib)
-	cp constraints/iquique_cmp/func.sdc $(HANDOFF_TOP)/iquique_cmp_func.sdc
-	cp constraints/iquique_cmp/shift.sdc $(HANDOFF_TOP)/iquique_cmp_shift.sdc
+	OUTLINE_ODB=$(TOP_ECO_RESULTS)/6_final.odb OUTLINE_LEF=$(HANDOFF_TOP)/iquique_cmp.lef \
+	  openroad -no_init -no_splash -exit flow/common/lef_outline.tcl
+	$(call handoff_sdc,iquique_cmp,func,$(HANDOFF_PARTITION)/cmp_partition_slow.lib)
+	$(call handoff_sdc,iquique_cmp,shift,$(HANDOFF_PARTITION)/cmp_partition_slow.lib)
 
 # Every view of both levels there and not empty, Liberty names and SPEF
 # corners as above, and each SDC read on its netlist with no unmatched
@@ -137,10 +147,14 @@ handoff-check-bad-input:
 	for level in cmp_partition iquique_cmp; do \
 	  for view in $(abspath $(HANDOFF))/$$level/*; do ln -s $$view $(HANDOFF_BAD)/$$level/; done; \
 	done
-	rm $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_fast.spef $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_func.sdc
+	rm $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_fast.spef $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_func.sdc \
+	  $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift.sdc $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef
 	sed 's/get_ports {HSEL /get_ports {HSEL_N /' $(HANDOFF_TOP)/iquique_cmp_func.sdc > $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_func.sdc
 	grep -q 'HSEL_N' $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_func.sdc
-	$(call handoff_check,$(HANDOFF_BAD),$(HANDOFF_CHECK_LOGS)/bad,view iquique_cmp_fast.spef;sdc iquique_cmp_func.sdc)
+	cp constraints/iquique_cmp/shift.sdc $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift.sdc
+	sed '/LAYER OVERLAP/,/^  END$$/{/LAYER OVERLAP/d;/RECT/d}' $(HANDOFF_TOP)/iquique_cmp.lef > $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef
+	! grep -q OVERLAP $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef
+	$(call handoff_check,$(HANDOFF_BAD),$(HANDOFF_CHECK_LOGS)/bad,view iquique_cmp_fast.spef;sdc iquique_cmp_func.sdc;outline iquique_cmp.lef;standalone iquique_cmp_shift.sdc)
 
 # Every level from the committed files to GDS, the hand-off views, the
 # sign-off runs and the project's own checks. Run it as make -j2 signoff:

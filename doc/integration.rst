@@ -27,11 +27,13 @@ bus under its own partition's ADC pins. Bits 0 to 9 of a bus are
 ``sample_even``, 10 to 19 ``sample_odd``, 20 and 21 ``slot`` and 22
 ``valid`` (see :doc:`interface`).
 
-The hand-off LEF does not show the notch. ``write_abstract_lef`` writes the
-bounding box as the block's size and obstructs all of it on every layer,
-0.63 um beyond the south and north edges as well. Use the outline above, not
-the LEF's obstructions, to place the bandgap and ADC reference and to route
-to them.
+The hand-off LEF gives the bounding box as the block's size and the L as
+two rectangles on the ``OVERLAP`` layer, so that a placer that reads
+rectilinear blocks keeps the notch free for other cells. Every routing layer
+is obstructed over the same two rectangles, 0.63 um beyond the die's south
+and north edges, and nowhere in the notch. ``write_abstract_lef`` obstructs
+the whole bounding box, so ``flow/common/lef_outline.tcl`` rewrites its
+obstructions from the notch in the routed database.
 
 Clocks
 ------
@@ -200,9 +202,13 @@ view                   content
 ``NAME`` is ``iquique_cmp`` or ``cmp_partition``. Each Liberty is written in
 an OpenROAD session of its own, and the top's is written over the partition's
 hand-off Liberty of the same corner. The kit's SRAM timing models are
-characterized at -55 C for the fast corner. The SDCs source the sign-off
-command's port-budget helper (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, so they read only where that file is installed.
+characterized at -55 C for the fast corner. The project's SDCs take their
+port budgets from the register nearest the mean clock arrival, which a
+helper of the sign-off command finds on the layout. The hand-off SDCs carry
+that register's clock pin for each clock instead (chosen at the slow corner
+by ``flow/common/sdc_standalone.tcl``), as a table that a short
+``at_mean_arrival`` procedure reads, and source no other file. Read them in
+OpenSTA or another Tcl-based timer that accepts ``-reference_pin``.
 
 Both levels pass sign-off in run ``sign_02``, in their sign-off runs and in
 their release runs on the same layouts. The top's setup slack at the slow

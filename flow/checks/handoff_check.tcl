@@ -45,6 +45,35 @@ proc liberty_name {path} {
   return $name
 }
 
+# Give a LEF macro's size, its overlap rectangles and its routing-layer
+# obstructions
+proc lef_outline {path} {
+  set stream [open $path]
+  set size {}
+  set overlap {}
+  set routing {}
+  set layer ""
+  set in_obs 0
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {$layer eq "OVERLAP"} {
+        lappend overlap [list $x0 $y0 $x1 $y1]
+      } else {
+        lappend routing [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  close $stream
+  return [list $size $overlap $routing]
+}
+
 set corners {slow typ fast}
 array set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
 foreach level {cmp_partition iquique_cmp} {
@@ -85,6 +114,31 @@ foreach level {cmp_partition iquique_cmp} {
       [format "capacitance x %.4g of the typical SPEF, %.4g expected" [expr {$unit / $nominal}] $capacitance_factor($corner)]}]
   }
 
+  # Check that the top's LEF gives its rectilinear outline on the overlap
+  # layer and obstructs nothing outside it
+  if {$level eq "iquique_cmp" && $have($level.lef)} {
+    lassign [lef_outline [file join $folder $level.lef]] size overlap routing
+    set area 0.0
+    foreach rect $overlap {
+      lassign $rect x0 y0 x1 y1
+      set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set outside [lmap rect $routing {
+      lassign $rect x0 y0 x1 y1
+      set inside 0
+      foreach shape $overlap {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$x0 >= $sx0 - 1 && $x1 <= $sx1 + 1 && $y0 >= $sy0 - 1 && $y1 <= $sy1 + 1} { set inside 1 }
+      }
+      if {$inside} continue
+      set rect
+    }]
+    set box [expr {[llength $size] == 2 ? [lindex $size 0] * [lindex $size 1] : 0}]
+    set passed [expr {[llength $overlap] > 1 && $box > 0 && $area < $box && ![llength $outside]}]
+    item "outline $level.lef" $passed [format "%d overlap rectangles, %.0f of %.0f um2; %d routing obstructions outside" \
+      [llength $overlap] $area $box [llength $outside]]
+  }
+
   # Read each mode's SDC on the netlist in a session of its own. The top
   # links over the partition's own hand-off Liberty.
   set libs $::env(HANDOFF_LIBS)
@@ -93,6 +147,13 @@ foreach level {cmp_partition iquique_cmp} {
   }
   foreach mode {func shift} {
     set view ${level}_$mode.sdc
+    if {$have($view)} {
+      set stream [open [file join $folder $view]]
+      set sources [lsearch -all -inline -regexp [split [read $stream] "\n"] {^\s*source\s}]
+      close $stream
+      item "standalone $view" [expr {![llength $sources]}] \
+        [expr {[llength $sources] ? "sources [lindex $sources 0]" : "sources no other file"}]
+    }
     if {!$have($view) || !$have($level.v)} {
       item "sdc $view" 0 "not read, since the SDC or the netlist is missing"
       continue
