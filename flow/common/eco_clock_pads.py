@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     arguments = parser.parse_args()
 
+    if arguments.window > arguments.limit:
+        sys.exit(f"eco_clock_pads: the window {arguments.window} ns is over the limit {arguments.limit} ns")
     os.makedirs(arguments.work, exist_ok=True)
     common = {"ECO_PAD_CLOCK": arguments.clock, "ECO_PAD_WINDOW": str(arguments.window),
               "ECO_PAD_CELL": arguments.pad_cell,
