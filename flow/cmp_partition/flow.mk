@@ -230,6 +230,14 @@ partition-report:
 	$(call partition_report,slow,$(PARTITION_SLOW_LIBS))
 	$(call partition_report,fast,$(PARTITION_FAST_LIBS))
 
+# Mark the ECO's core_clk pads on the die, for the run records
+.PHONY: partition-pads-image
+partition-pads-image:
+	IMAGE_ODB=$(PARTITION_ECO)/6_final.odb IMAGE_BOXES=$(PARTITION_WORK)/pads.txt \
+	  $(PARTITION_OPENROAD) flow/common/pad_boxes.tcl
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/common/marks_image.py -rd boxes=$(PARTITION_WORK)/pads.txt \
+	  -rd png=$(PARTITION_WORK)/pads.png -rd width=600 -rd marker=6000
+
 # Draw the routed layout, before fill, for the run records
 .PHONY: partition-route-image
 partition-route-image: partition-route
