@@ -832,7 +832,10 @@ run                  main case                                  directed cases a
                      on one context
 ``gating``           model cases while ``gate_auto`` toggles    ``idle_gates``: core side out of reset with
                                                                 ``adc_rst_n`` held, idle status, wait states
-                                                                with the gates closing and held open
+                                                                with the gates closing and held open;
+                                                                ``busy_sweep``: one word into idle partition
+                                                                0 and a status read at each core-cycle
+                                                                offset from it (see below)
 ``levels``           rate level against low thresholds          ``fill``: burst buffers filled behind
                                                                 restarts, drained, lost count cleared;
                                                                 ``link_gate``: six link resets with the
@@ -849,6 +852,19 @@ run                  main case                                  directed cases a
 ``backpressure``     ``link_clk`` at 2 MHz, full output
                      buffer
 ===================  =========================================  ==============================================
+
+The ``busy_sweep`` case holds ``status_busy`` to its definition in
+:doc:`interface` in every cycle. A single word goes into idle partition 0,
+whose gate ``CTRL.gate_auto`` holds open, and a read of its status register
+follows at an offset that the testbench counts in ``core_clk`` edges from the
+word's burst-buffer write (the second ``adc_clk`` edge after the word is
+driven) to the read's request (the ``hclk`` edge after its address phase).
+With the gate open, every read takes the same number of core edges, so the
+offset alone decides which cycle of ``status_busy`` the read samples. The case
+repeats the word at shifted times until each offset from -8 to 6 has been
+read. Once an offset reads busy, no later offset may read idle, because the
+word is in flight from the moment the partition first reports it until its
+lanes end the segment after ``IDLE_FLUSH`` idle cycles.
 
 Reset cases
 ~~~~~~~~~~~

@@ -1690,6 +1690,109 @@ module iquique_cmp_tb;
     check_idle_status("idle_gates, after the reads");
   endtask
 
+  // Wait until a partition reports idle, polling its status
+  task automatic wait_partition_idle(input int partition, input realtime limit);
+    logic [15:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      u_ahb.partition_read(partition, CFG_STATUS, status);
+      if (!status[15]) break;
+      if ($realtime - start > limit) fail($sformatf("partition %0d still busy %0.0f ns after its last word", partition, limit));
+      #(200.0);
+    end
+  endtask
+
+  // A lone word into idle partition 0, and one status read placed at each
+  // core-cycle offset from the word's burst-buffer write to the read's
+  // request. The partition holds the word as work in flight from the first
+  // offset that reads busy until its lanes end the segment, so no later
+  // offset may read idle. Its gate is held open, so that every read takes
+  // the same number of core edges and the offset alone decides which cycle
+  // of status_busy it samples.
+  task automatic test_busy_sweep();
+    localparam int LOWEST = -8;
+    localparam int HIGHEST = 6;
+    localparam int OFFSETS = HIGHEST - LOWEST + 1;
+    localparam int TRIALS = 160;
+    bit read_busy [OFFSETS];
+    bit read_idle [OFFSETS];
+    logic [15:0] status;
+    longint write_cycle;
+    longint request_cycle;
+    realtime read_delay;
+    int offset;
+    int trials;
+    int first;
+    bit covered;
+    string pattern;
+
+    note("busy_sweep: one word into idle partition 0, its status read at each core-cycle offset");
+    write_ctrl(4'b1110, 1'b0, 2'd0, 1'b0);
+    u_adc.enabled = 4'b0001;
+    for (int i = 0; i < OFFSETS; i++) begin
+      read_busy[i] = 1'b0;
+      read_idle[i] = 1'b0;
+    end
+
+    // Step the read against the word until every offset has been read
+    trials = 0;
+    covered = 1'b0;
+    while (!covered && trials < TRIALS) begin
+      wait_partition_idle(0, 20000.0);
+      read_delay = 60.0 + 2.5 * (trials % 64);
+      fork
+        begin
+          #(100.0);
+          u_adc.drive(1);
+        end
+        begin
+          wait (adc_bus0[22] === 1'b1);
+          repeat (2) @(posedge adc_clk);
+          write_cycle = core_cycles;
+        end
+        begin
+          #(read_delay);
+          u_ahb.partition_read(0, CFG_STATUS, status);
+        end
+        begin
+          wait (HSEL === 1'b1);
+          repeat (2) @(posedge hclk);
+          request_cycle = core_cycles;
+        end
+      join
+      offset = int'(request_cycle - write_cycle);
+      if (offset >= LOWEST && offset <= HIGHEST) begin
+        if (status[15]) read_busy[offset - LOWEST] = 1'b1;
+        else read_idle[offset - LOWEST] = 1'b1;
+      end
+      trials++;
+      covered = 1'b1;
+      for (int i = 0; i < OFFSETS; i++) if (!read_busy[i] && !read_idle[i]) covered = 1'b0;
+    end
+    for (int i = 0; i < OFFSETS; i++)
+      if (!read_busy[i] && !read_idle[i]) fail($sformatf("busy_sweep: no status read at core offset %0d in %0d trials", i + LOWEST, trials));
+
+    // Busy may rise anywhere inside the window, and must then stay
+    first = OFFSETS;
+    pattern = "";
+    for (int i = OFFSETS - 1; i >= 0; i--) if (read_busy[i]) first = i;
+    for (int i = 0; i < OFFSETS; i++) pattern = {pattern, read_busy[i] ? (read_idle[i] ? "x" : "1") : "0"};
+    note($sformatf("busy_sweep: %0d trials, busy read at offsets %0d to %0d as %s", trials, LOWEST, HIGHEST, pattern));
+    if (first == 0 || first > OFFSETS - 4)
+      fail($sformatf("busy_sweep: busy first read at core offset %0d, outside the swept window %0d to %0d", first + LOWEST,
+                     LOWEST, HIGHEST));
+    for (int i = first + 1; i < OFFSETS; i++)
+      if (read_idle[i])
+        fail($sformatf("busy_sweep: partition 0 reads idle at core offset %0d, after busy at offset %0d, with its word in flight",
+                       i + LOWEST, first + LOWEST));
+
+    // Put back the gates and the traffic settings
+    u_adc.defaults();
+    write_ctrl(4'hF, 1'b0, 2'd0, 1'b0);
+    wait_uplink_quiet(2000.0, 20000.0);
+  endtask
+
   // Short segments, then even channels at zero while the odd lane is the bottleneck
   task automatic test_segments();
     localparam int SEGMENTS = 40;
@@ -2619,6 +2722,7 @@ module iquique_cmp_tb;
       "config": return 1500000.0;
       "resets_alone": return 3000000.0;
       "levels": return 1000000.0;
+      "gating": return 1000000.0;
       default: return 600000.0;
     endcase
   endfunction
@@ -2657,6 +2761,7 @@ module iquique_cmp_tb;
       "gating": begin
         test_gating();
         test_idle_gates();
+        test_busy_sweep();
       end
       "levels": begin
         test_levels();
