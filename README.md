@@ -53,8 +53,8 @@ view. The die is 1,185.815 um square for the partition and 5,442.24 x
 | lane bins per cycle | 1.0 | 1.000 | bench workload |
 | lost samples at full occupancy | 0 | 0 | bench workload |
 | rate change to every quantizer | 6 core cycles | worst 5 core edges, in all 12 runs | `make rate-bound` |
-| coverage, lines and branches | 90% | partition 100% and 98.65%, top 99.27% and 97.71% | sign-off |
-| mutants caught, own bench only | 85% of 30, 70% of 20 | partition 27 and 19, top 26 and 19 (top 28 and 20 with the bench of `0fd33b1`) | sign-off release |
+| coverage, lines and branches | 90% | partition 100% and 98.65%, top 99.27% and 97.71% (the same with the bench of `1ff5ff2`) | sign-off |
+| mutants caught, own bench only | 85% of 30, 70% of 20 | partition 27 and 19, top 26 and 19 (partition 28 and 19, top 28 and 20 with the bench of `1ff5ff2`) | sign-off release |
 | SRAMs | 14 | 14 | synthesis |
 | cells (planned 17,000 a partition, 12,000 top, 80,000 in all) | ceiling 34,000 / 24,000 | 19,160 a partition, 4,123 top, 80,763 in all (synthesis) | sign-off `size` |
 | partition setup and hold | met | +0.624 ns, +0.043 ns | sign-off |
@@ -123,31 +123,59 @@ Open:
   stays high behind its closed gate until the gate next opens. The
   behaviour is written down in `doc/interface.rst` and held by a test.
 - Mutant survivors. Of those left by sign_01 and sign_02, the lost run's
-  `clear_gates` case (commit `0fd33b1`, after the release) now catches top
-  22 and 26 and control mutant 90 (runs mut_partition and mut_top of that
-  commit: partition 27 of 30 and 19 of 20, top 28 of 30 and 20 of 20). No
-  test through the ports catches the others:
-  - top 9, the context history without its reset. A restart follows every
-    core reset and clears the history while the lanes still initialize
-    their contexts, so no sample sees the difference.
+  `clear_gates` case (commit `0fd33b1`, after the release) catches top 22
+  and 26 and control mutant 90, and the gating run's `busy_sweep` case
+  (commit `1ff5ff2`) catches partition 14. Runs mut_partition and mut_top
+  of `1ff5ff2` give partition 28 of 30 and 19 of 20, top 28 of 30 and 20
+  of 20, with the same coverage as before. The written reasons were
+  checked against the RTL and the specification of `1ff5ff2`, by reading
+  the logic of each mutant through to the level's outputs, and no proof
+  tool was run on them. The reason for partition 14 held only in part.
+  The one for top 12 held but left out the registers that move behind
+  the open gate, and the other four held as written. Those five mutants
+  change no output of their level and stay as survivors:
+  - partition 14, `status_busy` without the burst-buffer read (now
+    caught). Busy rises when the core side sees a lone word in an idle
+    partition and drops for the one core cycle right after, while the gate
+    stays open on `status_pending`. The reason also said that no AHB access
+    can be placed on a given core cycle. That is true of the chip, but the
+    testbench's clocks are fixed, so `busy_sweep` steps a `CFG_STATUS` read
+    across every core cycle of the word, and against the mutant it reads
+    idle at the offset after the first busy one.
+  - top 9, the context history without its reset. The core reset itself
+    starts every lane's context initialization, which holds the lanes'
+    `smp_ready` low, and the dispatcher hands a word over only when both
+    lanes are ready, so nothing reads the history during the reset or
+    after it. The restart that follows every core reset clears the history
+    on the third partition edge after the partition's reset ends and
+    starts the initialization again.
   - top 12, the framer gate's window after a reset that never closes. The
-    gate then stays open, which costs power only, because it closes only
-    when every lane input and the framer are empty and every partition is
-    off.
-  - partition 14, `status_busy` without the burst-buffer read. Busy drops
-    for one core cycle after a lone word is read. The gate stays open on
-    `status_pending` meanwhile, so only a `CFG_STATUS` read sampled in that
-    cycle shows it, and no AHB access can be placed on a given core cycle.
+    gate then stays open. It closes only when every lane input and the
+    framer are empty and every partition gate is closed, and it opens
+    again one edge after a partition gate, while that partition has no
+    lane word yet. On the extra edges the room check's occupancy follows
+    the read pointer, as the first edge after a normal opening also does
+    before the framer can write, a restart flush clears lane inputs and a
+    framer that are already empty, and `lane_ready` may rise a cycle
+    earlier at a partition that has nothing to send. The cost is power
+    only.
   - partition 21, lane 1's SRAM write enable set by reset and restart. The
-    extra write lands before the context initialization, which rewrites
-    every context.
+    extra write stores L3's held context and state one edge after the
+    reset or restart, and the initialization started by the same event
+    rewrites all 512 contexts before any bin is issued. The forwarding
+    compare after the extra write finds no bin in L1.
   - partition 28, lane 0's initialization ending at context 510. No bin
-    uses context 511 (level 3 has one magnitude bin, whose node is 1), and
-    a word goes to both lanes only once lane 1 has finished its own 512
-    cycles.
-  - partition 109, `prev_word` loaded when a segment closes. The next
-    segment uses it only after its first word completes, and no carry can
-    reach it before then, because low plus range never exceeds one.
+    uses context 511 (level 3 has one magnitude bin, whose node is 1). A
+    word goes to both lanes only once lane 1 has finished its own 512
+    cycles, lane 1 keeps `status_busy` high meanwhile, and lane 0's
+    bins-waiting counter counts only a queued sample, of which there is
+    none during the initialization.
+  - partition 109, `prev_word` loaded when a segment closes. `prev_word`
+    has no reset, and a new segment reads it only through a carry past its
+    partial word. A segment starts with low 0 and range 0xFFFF, and no bin
+    raises low plus range, so the coded value stays below one and no carry
+    can pass the segment's first bit. The segment's first completed word
+    then replaces `prev_word`.
 
 Not checked: the kit's density rules (`[decks] density` is not set), the
 inside of the SRAMs (black boxes for DRC and LVS), and power with glitches.
