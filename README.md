@@ -132,8 +132,9 @@ Open:
   the logic of each mutant through to the level's outputs, and no proof
   tool was run on them. The reason for partition 14 held only in part.
   The one for top 12 held but left out the registers that move behind
-  the open gate, and the other four held as written. Those five mutants
-  change no output of their level and stay as survivors:
+  the open gate, and the other four held as written. Top 9 and 12 and
+  partition 21, 28 and 109 change no output of their level and stay as
+  survivors. The reasons, partition 14's first:
   - partition 14, `status_busy` without the burst-buffer read (now
     caught). Busy rises when the core side sees a lone word in an idle
     partition and drops for the one core cycle right after, while the gate
