@@ -79,7 +79,50 @@ global_route -start_incremental
 # Setup: size cells only, so that every net keeps its extracted wire, after
 # repairing slew, capacitance and fanout. Hold: delay cells at the loads,
 # whose new short nets are read without wire.
+# Give each weak driver of a long wire on a path under the margin a strong
+# buffer beside it, which then drives the wire as routed. Sizing cannot
+# mend such a stage when the cell has no stronger size: a sg13g2_nand4_1
+# drove 91 fF at 1.63 ns of slew on the top's partition-enable paths and
+# left them at -0.107 ns after three rounds (signing run of 7847e81).
+proc buffer_weak_drivers {margin slew_bound} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF" || $slack >= $margin} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $slew_bound} continue
+      set old_net [$iterm getNet]
+      set index 0
+      while {[$block findInst "eco_drive_buffer_$index"] ne "NULL"} { incr index }
+      set name "eco_drive_buffer_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block "${name}_in"]
+      $iterm disconnect
+      $iterm connect $new_net
+      foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal] && [[$buffer_pin getMTerm] getSigType] eq "SIGNAL"} { $buffer_pin connect $new_net }
+        if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $old_net }
+      }
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "eco_repair: %s/%s slack %.3f ns slew %.3f ns, %s on %s" [$inst getName] [[$iterm getMTerm] getName] \
+        $slack $slew $name [$old_net getName]]
+      incr count
+    }
+  }
+  puts "eco_repair: $count weak drivers buffered"
+}
+
 if {$step eq "setup"} {
+  buffer_weak_drivers $::env(ECO_MARGIN) 0.6
   repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $::env(ECO_MARGIN) -sequence "sizeup,swap" -repair_tns 100
 } else {
