@@ -22,3 +22,4 @@ sign_01,iquique_cmp,signoff,-0.029,-0.029,0.067,0,0,158617,0.587,5ed6d2d
 sign_02,cmp_partition,signoff,0.624,0.000,0.043,0,0,464798,0.582,f31173e
 sign_02,iquique_cmp,signoff,0.007,0.000,0.032,0,0,158720,0.587,f31173e
 part_07,cmp_partition,eco,0.644,0.000,0.043,0,n/a,n/a,n/a,7847e81
+top_16,iquique_cmp,eco,0.121,0.000,0.066,0,n/a,n/a,n/a,10c29cb
