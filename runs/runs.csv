@@ -23,3 +23,5 @@ sign_02,cmp_partition,signoff,0.624,0.000,0.043,0,0,464798,0.582,f31173e
 sign_02,iquique_cmp,signoff,0.007,0.000,0.032,0,0,158720,0.587,f31173e
 part_07,cmp_partition,eco,0.644,0.000,0.043,0,n/a,n/a,n/a,7847e81
 top_16,iquique_cmp,eco,0.121,0.000,0.066,0,n/a,n/a,n/a,10c29cb
+sign_03,cmp_partition,signoff,0.644,0.000,0.043,0,0,465700,0.583,7847e81
+sign_03,iquique_cmp,signoff,-0.107,-0.287,0.066,0,0,158455,0.587,7847e81

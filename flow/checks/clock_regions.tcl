@@ -132,14 +132,17 @@ set core_root_arrival [get_property $core_root arrival_max_rise]
 row "core_clk port to root" [format "%.3f (%s)" $core_root_arrival [get_full_name $core_root]]
 set column_gates {}
 # A gate may sit behind the pad cells that balance its branch, so look
-# through delay cells on the root for the gates
+# through the pad cells on the root for the gates. The balancing pads with
+# delay cells and with the two smallest buffers (a sg13g2_buf_1 stood in
+# front of the framer's gate in sign_03); the trunk's own buffers are
+# larger.
 set root_loads {}
 set queue [get_pins -of_objects [get_nets -of_objects $core_root] -filter "direction == input"]
 while {[llength $queue]} {
   set load [lindex $queue 0]
   set queue [lrange $queue 1 end]
   set cell [get_cells -of_objects $load]
-  if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+  if {[regexp {^sg13g2_(dlygate.*|buf_1|buf_2)$} [get_property $cell ref_name]]} {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set queue [concat $queue [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
   } else {
