@@ -390,11 +390,27 @@ in ``runs/``, not here.
        now pads the top's own groups, after the framer's regional gate and
        at the ungated group's start, to the partitions' mean register
        arrival at sign-off's maximum RC, and pads any leaf still 0.15 ns
-       early. The partition's own skew is open (0.382 ns,
-       ``checks:partition-clocks:core_clk`` in ``signoff/pending``): its
-       stock tree spreads the sinks evenly, and no leaf is padded inside
-       the partition.
+       early. The partition's own skew was fixed in run sign_03: its stock
+       tree spread the sinks evenly, and the partition's ECO now pads each
+       group of sinks more than 0.30 ns early at the slow corner's maximum
+       RC, with a hold guard at the fast corner (91 pads, 0.381 to 0.303 ns
+       on the partition alone, run part_07).
      - ``make checks-clock-tree``, ``make checks-partition-clocks``
+   * - L10
+     - The top's setup misses by 0.107 ns at the four partition-enable
+       registers after three ECO rounds (sign_03). A ``sg13g2_nand4_1``
+       drives 336 um of wire at 1.63 ns of slew on the way from the output
+       buffer's read-pointer synchronizers to the enable registers, whose
+       clock is 0.42 ns earlier. The ECO's setup step only sizes and swaps,
+       and the kit has no stronger four-input NAND, so each round swapped
+       pins and read worse once routed.
+     - serious
+     - The ECO's setup step first buffers every driver under the setup
+       margin with more than 0.6 ns of slew (``sg13g2_buf_8`` beside it).
+       One round on sign_03's layout buffered five drivers and gave
+       +0.121 ns in sign-off's slack check (run top_16). Not yet shown in a
+       clean signing run.
+     - top sign-off
 
 The coder lane's forwarding (same context on consecutive bins) and the fixed
 levels are not review findings. They are checked by the same_context,

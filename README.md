@@ -9,18 +9,21 @@ the top `iquique_cmp`, which holds the rate monitor, framer, two output
 buffers, the AHB-Lite register file and the regional core_clk gates. The
 target is IHP SG13G2 at 117.5 MHz with OpenROAD-flow-scripts.
 
-![The merged top GDS of run sign_02, partitions and SRAMs drawn with their content](runs/sign_02_gds.png)
+![The merged top GDS of run sign_03, partitions and SRAMs drawn with their content](runs/sign_03_gds.png)
 
 The machine's `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts. It passes at both levels, for `cmp_partition` and for
-`iquique_cmp`, in their sign-off runs and in their release runs. The
-design as a whole is **not signed off** yet, because one of the project's
-own checks still fails: the partition's own `core_clk` skew is 0.382 ns
-against its 0.35 ns share of the domain's window (`signoff/pending`). The
-domain's skew over both levels is 0.457 ns against 0.7 ns. Run sign_02 was
-one `make -j4 signoff release SIGNOFF_CORES=4` on a clean clone of commit
-`f31173e` (4 h 15 min, record in `runs/sign_02.rst`), which rebuilt both
-levels from the committed files.
+SIGNOFF PASS counts. The design is **not signed off**. The latest clean
+run, sign_03 (one `make -j4 signoff release SIGNOFF_CORES=4` on a clean
+clone of commit `7847e81`, 4 h 33 min, `runs/sign_03.rst`), gives SIGNOFF
+PASS for `cmp_partition` and closes the partition's own `core_clk` skew
+(0.303 ns against 0.35 ns in all four placements). `iquique_cmp` fails
+sign-off on setup alone, -0.107 ns at four partition-enable registers,
+and the flat timing check reads the same paths (`signoff/pending`). The
+fix, a strong buffer after each weak driver of a long wire in the top's
+ECO (commit `10c29cb`), gives +0.121 ns in sign-off's slack check on
+sign_03's layout (run top_16), but no clean run has shown it yet. The
+earlier run sign_02 (commit `f31173e`) passed sign-off at both levels with
+the partition's skew at 0.382 ns.
 
 ## Release 1.0
 
@@ -33,15 +36,16 @@ signoff/NAME.toml --release` on the layouts of that run:
 | `iquique_cmp` | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed |
 
 The hand-off views come from the same layouts through `make handoff` (list
-below). Still open at the release: the partition's own `core_clk` skew
+below). Open at the release: the partition's own `core_clk` skew
 (0.382 ns against 0.35 ns, an own check, not a sign-off item), the thin
 setup margin at the top (+0.007 ns at sign-off), the hand-off LEF and SDC
-limits and the mutant survivors listed under Open. Later commits change
-only the testbench, the documents, the run records and the pending list.
+limits and the mutant survivors. Later commits change the partition's and
+the top's ECO, the hand-off views, the testbench and the documents; no
+release has been made from them.
 
 ## Targets and measured results
 
-Figures come from run sign_02 (commit `f31173e`, both levels built and
+Figures come from run sign_03 (commit `7847e81`, both levels built and
 put through sign-off in one clean run) unless the source column says
 otherwise. Figures marked *estimate* rest on an abstract or a typical-only
 view. The die is 1,185.815 um square for the partition and 5,442.24 x
@@ -54,29 +58,30 @@ view. The die is 1,185.815 um square for the partition and 5,442.24 x
 | lost samples at full occupancy | 0 | 0 | bench workload |
 | rate change to every quantizer | 6 core cycles | worst 5 core edges, in all 12 runs | `make rate-bound` |
 | coverage, lines and branches | 90% | partition 100% and 98.65%, top 99.27% and 97.71% (the same with the bench of `1ff5ff2`) | sign-off |
-| mutants caught, own bench only | 85% of 30, 70% of 20 | partition 27 and 19, top 26 and 19 (partition 28 and 19, top 28 and 20 with the bench of `1ff5ff2`) | sign-off release |
+| mutants caught, own bench only | 85% of 30, 70% of 20 | partition 27 and 19, top 28 and 20 (partition 28 and 19 with the bench of `1ff5ff2`) | sign-off release |
 | SRAMs | 14 | 14 | synthesis |
 | cells (planned 17,000 a partition, 12,000 top, 80,000 in all) | ceiling 34,000 / 24,000 | 19,160 a partition, 4,123 top, 80,763 in all (synthesis) | sign-off `size` |
-| partition setup and hold | met | +0.624 ns, +0.043 ns | sign-off |
+| partition setup and hold | met | +0.644 ns, +0.043 ns | sign-off |
 | partition electrical | Liberty and SDC limits | pass, SRAM outputs buffered (worst was 71.81 fF in sign_01) | sign-off |
-| top setup, func, slow, max RC | met | +0.007 ns | sign-off |
-| top hold, both modes, fast, min RC | met | +0.032 ns | sign-off |
+| top setup, func, slow, max RC | met | **-0.107 ns** at 4 endpoints (sign_02 +0.007 ns; +0.121 ns with the ECO fix on sign_03's layout, run top_16) | sign-off |
+| top hold, both modes, fast, min RC | met | +0.066 ns | sign-off |
 | top slew, load, fanout | Liberty and SDC limits | pass | sign-off |
-| clock-pin slew at typical | at most 150 ps | pass at sign-off; 111.2 ps worst over 32,469 tree pins | `make checks` |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns | 4.351 to 4.808 ns, 0.457 ns | `make checks` |
-| adc_clk insertion and skew | 5.1 ns, 0.7 ns | 2.030 to 2.169 ns, 0.139 ns | `make checks` |
-| link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 1.410 ns, 0.545 ns; 0.988 ns, 0.218 ns | `make checks` |
-| trunk arrivals at the four partition pins | within 150 ps | 43 ps | `make checks` |
-| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.508 to 1.891 ns, skew 0.382 ns (over); adc 0.793 to 0.871 ns; equal in all four | `make checks` |
+| clock-pin slew at typical | at most 150 ps | pass at sign-off; 127.0 ps worst over 33,137 tree pins | `make checks` |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns | 4.296 to 4.742 ns, 0.446 ns | `make checks` |
+| adc_clk insertion and skew | 5.1 ns, 0.7 ns | 1.972 to 2.112 ns, 0.139 ns | `make checks` |
+| link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 1.155 ns, 0.294 ns; 1.180 ns, 0.391 ns | `make checks` |
+| trunk arrivals at the four partition pins | within 150 ps | 61 ps | `make checks` |
+| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.589 to 1.893 ns, skew 0.303 ns (0.382 ns in sign_02); adc 0.795 to 0.872 ns; equal in all four | `make checks` |
 | gated core_clk flops | at least 90% | 99.5% (15,679 of 15,751) | `make checks` |
-| flat timing, both levels, sign-off's RC | met | setup +0.054 ns, hold +0.032 ns | `make checks` |
+| flat timing, both levels, sign-off's RC | met | **setup -0.107 ns** (the top's miss), hold +0.043 ns | `make checks` |
 | DRC, LVS, antenna | clean | pass at both levels (kit's main and extra rules in the sign-off runs) | sign-off |
 | IR drop | 1.0% a level | 0.05% partition, 0.32% top | sign-off |
-| power, workload | | 22.2 mW a partition, 97.4 mW the top | sign-off |
+| power, workload | | 22.3 mW a partition, 97.6 mW the top | sign-off |
 | scan flush, every chain | no bit lost | pass, 4 partition and 20 top chains | own check |
 
 The regional enables' timing at their gates' own clock and the per-region
-latency table are in `doc/clocking.rst` and `runs/sign_02_clock_regions.txt`.
+latency table are in `doc/clocking.rst` (sign_02) and
+`runs/sign_03_clock_regions.txt`.
 
 ## Status
 
@@ -89,36 +94,36 @@ and the framer's gate opens on the first edge of a link reset (`3da5282`,
 review row T4). sign_02 includes all four.
 
 Closed in this round:
-- Partition electrical: the partition's ECO buffers every SRAM output whose
-  load at the flow's extraction is over 44 fF; the 5 outputs of one coder
-  lane's state memory now drive under 10 fF (review row L6, sign_02).
-- Top setup: the ECO's third timing round took the top from -0.029 ns to
-  +0.007 ns at sign-off (review row L8, sign_02).
-- Domain skew: the top's ECO balances the trunk at sign-off's maximum RC
-  and pads the top's own `core_clk` groups to the partitions' mean register
-  arrival; `core_clk` skew is 0.457 ns where sign_01 read 0.837 ns (review
-  row L9, sign_02).
-- Partition crossings: the crossing entry names the read pointer's shared
-  top register (sign_02 passes).
-- Earlier rounds: clock-pin slew, setup on the long top returns at
-  sign-off's RC, hold in shift, the framer's root buffer, the flat checks at
-  sign-off's RC, the rate bound end to end, the lost count behind a closed
-  gate, the reset sweeps and review row T4 (runs top_12, top_14, top_15 and
-  sign_01, `doc/design_review.rst`).
+- Partition `core_clk` skew: the partition's ECO pads every group of sinks
+  more than 0.30 ns before the latest at sign-off's maximum RC (91 pads),
+  keeping each pad only where its registers keep hold at the fast corner,
+  and repairs hold after. The skew is 0.303 ns in all four placements where
+  sign_02 read 0.382 ns (runs part_07 and sign_03, review row L9).
+- Hand-off views: the top's LEF gives the L outline on the `OVERLAP` layer
+  and obstructs nothing in the notch, and the hand-off SDCs carry the
+  reference pins of the sign-off command's port-budget helper as a table,
+  so they source no other file (`make handoff-check`, 41 of 41 items on
+  sign_02's layouts, commit `6b0a617`; not yet run on a clean build).
+- The clock regions report stopped on sign_03's layout, where a
+  `sg13g2_buf_1` pad stood in front of the top's regional gate. It now
+  looks through the smallest buffers as well as delay cells.
+- Earlier rounds: partition electrical, domain skew, partition crossings,
+  clock-pin slew, setup on the long top returns at sign-off's RC, hold in
+  shift, the framer's root buffer, the flat checks at sign-off's RC, the
+  rate bound end to end, the lost count behind a closed gate, the reset
+  sweeps and review row T4 (runs top_12 to top_15, sign_01 and sign_02,
+  `doc/design_review.rst`).
 
 Open:
-- The partition's own `core_clk` skew, 0.382 ns against its 0.35 ns share
-  in all four placements (`signoff/pending`, review row L9). Its stock tree
-  spreads the sinks evenly, and the partition's ECO pads no early leaf.
-  At sign-off's RC 39 leaves arrive over 0.33 ns early, and their
-  registers keep at least 0.082 ns of hold slack at the fast corner
-  (`runs/sign_02.rst`), so padding them is the next step.
-- The top's setup margin is thin: +0.007 ns at sign-off, +0.054 ns in the
-  flat check.
-- The hand-off LEF obstructs the whole bounding box on every layer, the
-  notch included, so the chip must take the outline from the integration
-  notes. The hand-off SDCs source the sign-off command's `sdc.tcl` for
-  `at_mean_arrival`, so they read only where it is installed.
+- Top setup, -0.107 ns at the four `u_clock_control.partition_enable`
+  registers in sign_03 (`signoff/pending`, review row L10). A
+  `sg13g2_nand4_1` drives 336 um of wire on the way from the output
+  buffer's read-pointer synchronizers, and the ECO's setup step only sized
+  and swapped cells. The step now buffers every driver under the margin
+  with over 0.6 ns of slew first (commit `10c29cb`). One round on sign_03's
+  layout gave +0.121 ns with sign-off's slack, electrical and clocks checks
+  passing (run top_16). The next clean signing run must show it; sign_02's
+  pass at +0.007 ns was the same path class with less luck.
 - Review row T5: after a counter clear, an idle partition's `status_lost`
   stays high behind its closed gate until the gate next opens. The
   behaviour is written down in `doc/interface.rst` and held by a test.
@@ -195,7 +200,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of commit `d116edd` it passed in 32 minutes. It runs the
+On a clean clone of commit `e3a317f` it passed in 35 minutes, beside a
+layout run; later commits change only the clock regions report, which it
+does not run, the pending list and documents. It runs the
 model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
 `signoff/iquique_cmp_early.toml`, which takes the partition as a black
@@ -212,14 +219,14 @@ release bars on the same layouts:
 
 The partition's sign-off runs beside the top's flow. Each sign-off's exit
 status is kept, every own check runs even when one fails, and the target
-fails at the end if anything did. Run sign_02 took 4 h 15 min, the
+fails at the end if anything did. Run sign_03 took 4 h 33 min, the
 release runs and own checks included, and ended with exit status 2 on the
-partition's own clock budget.
+top's setup.
 
 Hand-off views, in `build/handoff/` (generated, not committed): for each
-level the GDS, LEF, netlist, the SDC of the func and shift modes, and at the
-slow, typical and fast corners the SPEF of sign-off's RC corner and a
-Liberty written from it.
+level the GDS, LEF (the top's with its L outline), netlist, the standalone
+SDC of the func and shift modes, and at the slow, typical and fast corners
+the SPEF of sign-off's RC corner and a Liberty written from it.
 
 | command | what it does |
 |---|---|
@@ -229,7 +236,8 @@ Liberty written from it.
 | `make partition-views` | partition to GDS, its ECO and its views (LEF, a Liberty a corner, GDS) |
 | `make top-eco` | top to GDS on the partition's views, and its ECO |
 | `make handoff` | the hand-off views of both levels |
-| `make handoff-check`, `make handoff-check-bad-input` | every hand-off view there and not empty, each SDC read on its netlist with nothing unmatched; and the check seen failing |
+| `make handoff-check`, `make handoff-check-bad-input` | every hand-off view there and not empty, the top's LEF outline, each SDC standalone and read on its netlist with nothing unmatched; and the check seen failing |
+| `make partition-pads-image` | the partition ECO's `core_clk` pads drawn over the die |
 | `make clock-regions CLOCK_REGIONS_RUN=NAME`, `make clock-regions-bad-input` | latency of every clock region at the slow corner with maximum RC and the fast corner with minimum RC; and the script seen failing |
 | `make checks`, `make checks-bad-input` | flat timing at sign-off's RC, clock tree, partition budgets, clock slew at every tree pin, TopMetal2 spacing, utilization; and each seen failing |
 | `make top-long-nets` | the top's connections over 2 mm with their slack at sign-off's maximum RC |
