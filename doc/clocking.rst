@@ -9,8 +9,8 @@ buffered branches, which the flow lays before the tree builder runs.
 builds them from their ports.
 
 The measured figures come from run ``sign_02``, a clean ``make signoff`` of
-commit ``f31173e`` in which both levels pass sign-off. Each table names its
-run.
+commit ``f31173e`` in which both levels pass sign-off, and the partition's
+own budget from ``sign_03``. Each table names its run.
 
 Trunks
 ------
@@ -261,18 +261,27 @@ every branch at the latest pin. The insertion limit still holds. The
 ``adc_clk`` trunk takes 1.298 ns of 1.6 ns.
 
 The partition's own insertion and skew, from its clock pin to its registers,
-in each of the four placements, run ``sign_02``:
+in each of the four placements, run ``sign_03``:
 
 =============  ============  =======================  =======================
 clock          budget (ns)   slow, max RC (ns)        fast, min RC (ns)
 =============  ============  =======================  =======================
-``core_clk``   2.2, 0.35     1.508 to 1.892, 0.382    0.630 to 0.784, 0.154
-``adc_clk``    1.8, 0.35     0.793 to 0.871, 0.077    0.332 to 0.368, 0.036
+``core_clk``   2.2, 0.35     1.589 to 1.893, 0.303    0.661 to 0.785, 0.123
+``adc_clk``    1.8, 0.35     0.795 to 0.872, 0.077    0.333 to 0.368, 0.035
 =============  ============  =======================  =======================
 
-The partition's ``core_clk`` skew misses its 0.35 ns budget by 32 ps in all
-four placements (the partition was rebuilt on the changed RTL; top_11's
-layout read 0.242 ns). The four placements agree to within 2 ps, since the
+The partition's stock tree spreads its ``core_clk`` sinks evenly, and
+``sign_02`` read 0.382 ns of skew. The latest sinks sit behind the local
+clock gates, whose subtrees have one level more. The partition's ECO
+therefore pads every group of sinks that arrives more than 0.30 ns before
+the latest at the slow corner with maximum RC: a ``sg13g2_buf_2`` in front
+of a leaf buffer that drives only sinks, or a ``sg13g2_buf_4`` that takes
+the early sinks off a net shared with the next level. A pad adds 0.11 ns at
+the slow corner and 0.04 to 0.05 ns at the fast one. It is kept only where
+its registers keep positive hold slack at the fast corner in both modes and
+their launch paths keep 0.10 ns of setup, and hold is repaired to 0.04 ns
+afterwards. The ECO stage fails above 0.33 ns. ``sign_03`` placed 91 pads
+(``runs/part_07.rst``). The four placements agree to within 2 ps, since the
 partition is one routed database and each placement reads the same
 extraction.
 
