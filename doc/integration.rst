@@ -210,12 +210,14 @@ by ``flow/common/sdc_standalone.tcl``), as a table that a short
 ``at_mean_arrival`` procedure reads, and source no other file. Read them in
 OpenSTA or another Tcl-based timer that accepts ``-reference_pin``.
 
-Both levels pass sign-off in run ``sign_02``, in their sign-off runs and in
-their release runs on the same layouts. The top's setup slack at the slow
-corner with maximum RC is 0.007 ns. The block as a whole is not signed off,
-because the partition's own ``core_clk`` skew is 0.382 ns against its
-0.35 ns budget in all four placements (see :doc:`clocking`,
-``runs/sign_02.rst`` and ``signoff/pending``).
+Both levels pass sign-off in run ``sign_02`` (release 1.0), in their
+sign-off runs and in their release runs on the same layouts, and the tables
+here come from that run. The top's setup slack at the slow corner with
+maximum RC is 0.007 ns there, and the partition's own ``core_clk`` skew is
+0.382 ns against its 0.35 ns budget. The later run ``sign_03`` brings that
+skew to 0.303 ns but misses the top's setup by 0.107 ns, so the block is
+not signed off (see :doc:`clocking`, ``runs/sign_03.rst`` and
+``signoff/pending``).
 
 Decoding the uplink
 -------------------
