@@ -69,7 +69,7 @@ floorplan-check-partition: partition-ci
 
 # Landing check
 ci: model-test bench coverage mutants fourstate fourstate-bad-input rate-bound rate-bound-bad-input partition-ci \
-  floorplan-check-partition early-partition early-top
+  floorplan-check-partition early-partition early-top antenna-strict-bad-input
 
 # Hand-off views of both levels: GDS, LEF, netlist, the SDC of both modes,
 # and at each corner the SPEF of its RC corner (the flow's extraction, with
@@ -175,7 +175,8 @@ signoff-top: signoff-partition top-eco top-power-sources
 
 signoff-checks: handoff
 	$(MAKE) -k scan-flush-partition scan-flush-top scan-flush-bad-input checks checks-bad-input fourstate \
-	  fourstate-bad-input rate-bound rate-bound-bad-input handoff-check handoff-check-bad-input clock-regions clock-regions-bad-input top-long-nets
+	  fourstate-bad-input rate-bound rate-bound-bad-input handoff-check handoff-check-bad-input clock-regions clock-regions-bad-input top-long-nets \
+	  antenna-strict antenna-strict-bad-input
 
 # Release bars on the same layouts: make -j4 signoff release. A release
 # run compares its figures with runs/signoff.csv and may not write it, so

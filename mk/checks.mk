@@ -3,7 +3,7 @@
 .PHONY: checks checks-bad-input checks-flat-timing checks-flat-timing-bad checks-clock-tree checks-clock-tree-bad \
   checks-partition-clocks checks-partition-clocks-bad checks-tm2-spacing checks-tm2-spacing-bad checks-tm2-cases \
   checks-top-utilization checks-top-utilization-bad checks-placed-top checks-clock-slew checks-clock-slew-bad \
-  clock-regions clock-regions-bad-input
+  clock-regions clock-regions-bad-input antenna-strict antenna-strict-bad-input
 
 CHECKS_OUT ?= build/checks
 CHECKS_JOBS ?= 3
@@ -125,6 +125,29 @@ checks-tm2-spacing-bad: checks-tm2-cases
 checks-tm2-cases:
 	mkdir -p $(CHECKS_TM2_CASES)
 	$(CHECKS_KLAYOUT_PYTHON) flow/checks/tm2_case.py --out $(CHECKS_TM2_CASES)
+
+# Antenna ratios with each layer's own connectivity, on both levels' GDS
+# (the top's holds the partitions), and on generated layouts: one with a
+# bare gate, one with a gate whose diode joins only on Metal2 (which the
+# kit's own deck passes), both of which must fail, and one with neither
+ANTENNA_STRICT = $(PYTHON) flow/checks/antenna_strict.py --threads $(CHECKS_THREADS)
+ANTENNA_OUT = $(CHECKS_OUT)/antenna
+CHECKS_PARTITION_GDS ?= build/cmp_partition/views/cmp_partition.gds
+
+antenna-strict:
+	$(ANTENNA_STRICT) --gds $(CHECKS_PARTITION_GDS) --top cmp_partition --out $(ANTENNA_OUT)/cmp_partition; \
+	  partition=$$?; \
+	  $(ANTENNA_STRICT) --gds $(CHECKS_TOP_GDS) --top iquique_cmp --out $(ANTENNA_OUT)/iquique_cmp; \
+	  top=$$?; test $$partition = 0 && test $$top = 0
+
+antenna-strict-bad-input:
+	mkdir -p $(ANTENNA_OUT)/cases
+	$(CHECKS_KLAYOUT_PYTHON) flow/checks/antenna_case.py --out $(ANTENNA_OUT)/cases
+	$(ANTENNA_STRICT) --gds $(ANTENNA_OUT)/cases/antenna_bad.gds --top antenna_bad --out $(ANTENNA_OUT)/bad \
+	  --expect-fail "cumulative metal ratio"
+	$(ANTENNA_STRICT) --gds $(ANTENNA_OUT)/cases/antenna_above.gds --top antenna_above --out $(ANTENNA_OUT)/above \
+	  --expect-fail "cumulative metal ratio"
+	$(ANTENNA_STRICT) --gds $(ANTENNA_OUT)/cases/antenna_good.gds --top antenna_good --out $(ANTENNA_OUT)/good
 
 # Utilization, channels and strips of the top, and a copy with a narrow
 # channel and a full south strip
