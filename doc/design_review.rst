@@ -9,7 +9,8 @@ afterwards, rows C1 to C3 are faults in the contract that came up while
 the RTL was written, rows T1 and T2 are faults that the top-level testbench
 found after the RTL freeze (T2 on a question that the contract had left
 open), and rows L1 to L5 are classes of layout fault that the sign-off of
-run top_11 found. The three RTL changes after the freeze (the fixes of T1,
+run top_11 found, the later L rows those that later runs and own checks
+found. The three RTL changes after the freeze (the fixes of T1,
 T2 and T3) had the same review as the plan, by a reviewer with no part in
 them, who worked the write and read crossings, back-to-back level changes,
 forced levels, threshold writes and each reset alone and together through
@@ -411,6 +412,21 @@ in ``runs/``, not here.
        +0.121 ns in sign-off's slack check (run top_16). Not yet shown in a
        clean signing run.
      - top sign-off
+   * - L11
+     - Antenna ratios read per metal with only the diffusion already joined
+       (own check ``make antenna-strict``, sign_03): 2 top buffers beside
+       partition outputs at 429.7, whose input is the partition's own
+       Metal4 route to its pin, and gates inside the top's SRAMs (201 to
+       248) and the partition's state memories (205.6 to 225.0) behind
+       input pins whose routes run 140 to 190 um before their drivers join.
+       The kit's deck in sign-off and OpenROAD's repair both pass them.
+     - serious
+     - Both levels' ECOs put an ``sg13g2_antennanp`` beside every SRAM
+       input and, at the top, beside every cell input that a partition
+       output drives (``flow/common/eco_diodes.tcl``). On sign_03's layouts
+       the top's own gates pass (run top_17) and so do the partition's
+       (run part_08). Not yet shown in a clean signing run.
+     - ``make antenna-strict``
 
 The coder lane's forwarding (same context on consecutive bins) and the fixed
 levels are not review findings. They are checked by the same_context,

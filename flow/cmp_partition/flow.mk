@@ -146,8 +146,13 @@ partition-gds: partition-final
 
 # Buffer the SRAM pins whose slew the routed layout puts near their limit,
 # and the SRAM outputs whose load it puts near theirs (44 fF of the 64 fF
-# limit at the flow's extraction), then pad the core_clk sinks that arrive
-# early, in a flow variant of its own, and finish that variant.
+# limit at the flow's extraction), and put an antenna diode beside every
+# SRAM input (flow/common/eco_diodes.tcl), repairing antennas on the
+# rerouted nets. The reroute raised five SRAM pins' slew by 0.15 to 0.33 ns
+# at sign-off's maximum RC, two over their limit (run part_08), so a second
+# pass buffers the pins again on the new layout's own extraction. Then pad
+# the core_clk sinks that arrive early, in a flow variant of its own, and
+# finish that variant.
 #
 # The pads: the stock tree spread the partition's core_clk sinks over
 # 0.381 ns at sign-off's maximum RC (run sign_02), against the 0.35 ns
@@ -165,7 +170,7 @@ PARTITION_PAD_FACTS = pads="$(PARTITION_PAD_ARGS)"
 .PHONY: partition-eco partition-eco-run
 partition-eco: partition-gds
 	$(PARTITION_STAGE) $(PARTITION_STAMPS)/eco \
-	  --inputs $(PARTITION_STAMPS)/gds flow/common/eco_pin_buffers.tcl constraints/cmp_partition/func.sdc \
+	  --inputs $(PARTITION_STAMPS)/gds flow/common/eco_pin_buffers.tcl flow/common/eco_diodes.tcl constraints/cmp_partition/func.sdc \
 	    constraints/cmp_partition/shift.sdc flow/common/eco_clock_pads.py flow/common/eco_clock_pads.tcl \
 	    flow/common/eco_extract.tcl flow/common/eco_repair.tcl flow/common/eco_route.tcl flow/common/rc_corner.py \
 	  --facts $(PARTITION_FACTS) $(PARTITION_PAD_FACTS) \
@@ -177,7 +182,14 @@ partition-eco-run:
 	cp $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_RESULTS)/1_synth.sdc $(PARTITION_ECO)/
 	ECO_ODB=$(PARTITION_RESULTS)/6_final.odb ECO_SPEF=$(PARTITION_RESULTS)/6_final.spef \
 	  ECO_SDC=constraints/cmp_partition/func.sdc ECO_LIBS="$(PARTITION_SLOW_LIBS)" ECO_SLEW_NS=0.45 \
-	  ECO_OUT_CAP_FF=44 ECO_FASTROUTE=flow/cmp_partition/fastroute.tcl \
+	  ECO_OUT_CAP_FF=44 ECO_FASTROUTE=flow/cmp_partition/fastroute.tcl ECO_DIODES_TCL=flow/common/eco_diodes.tcl ECO_ANTENNA=1 \
+	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" PLATFORM_DIR=$(PARTITION_PLATFORM) \
+	  ECO_OUT=$(PARTITION_ECO)/6_0_diodes.odb $(PARTITION_OPENROAD) flow/common/eco_pin_buffers.tcl
+	EXTRACT_ODB=$(PARTITION_ECO)/6_0_diodes.odb EXTRACT_RULES=$(PARTITION_PLATFORM)/rcx_patterns.rules \
+	  EXTRACT_DIR=$(PARTITION_ECO)/diodes_rc $(PARTITION_OPENROAD) flow/common/eco_extract.tcl
+	ECO_ODB=$(PARTITION_ECO)/6_0_diodes.odb ECO_SPEF=$(PARTITION_ECO)/diodes_rc/nominal.spef ECO_PASS=2 \
+	  ECO_SDC=constraints/cmp_partition/func.sdc ECO_LIBS="$(PARTITION_SLOW_LIBS)" ECO_SLEW_NS=0.45 \
+	  ECO_OUT_CAP_FF=44 ECO_FASTROUTE=flow/cmp_partition/fastroute.tcl ECO_ANTENNA=1 \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" PLATFORM_DIR=$(PARTITION_PLATFORM) \
 	  ECO_OUT=$(PARTITION_ECO)/6_0_pins.odb $(PARTITION_OPENROAD) flow/common/eco_pin_buffers.tcl
 	$(PYTHON) flow/common/eco_clock_pads.py --odb $(PARTITION_ECO)/6_0_pins.odb --out $(PARTITION_ECO)/6_1_fill.odb \

@@ -67,13 +67,18 @@ foreach inst [$block getInsts] {
 puts "eco_pin_buffers: [llength $pins] macro pins over $::env(ECO_SLEW_NS) ns"
 
 
-# Put a buffer beside each pin, fed from the pin's old net
+# Put a buffer beside each pin, fed from the pin's old net. A second pass
+# on the same database names its cells apart (ECO_PASS).
+set pass ""
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne ""} {
+  set pass "$::env(ECO_PASS)_"
+}
 set touched {}
 set count 0
 foreach entry $pins {
   lassign $entry iterm slew
   set old_net [$iterm getNet]
-  set name "eco_pin_buffer_$count"
+  set name "eco_pin_buffer_$pass$count"
   set inst [odb::dbInst_create $block $buffer_master $name]
   set new_net [odb::dbNet_create $block "${name}_out"]
   $iterm disconnect
@@ -124,7 +129,7 @@ set out_count 0
 foreach entry $outputs {
   lassign $entry iterm cap
   set old_net [$iterm getNet]
-  set name "eco_out_buffer_$out_count"
+  set name "eco_out_buffer_$pass$out_count"
   set inst [odb::dbInst_create $block $out_master $name]
   set new_net [odb::dbNet_create $block "${name}_in"]
   $iterm disconnect
@@ -140,6 +145,11 @@ foreach entry $outputs {
   puts [format "eco_pin_buffers: %s/%s load %.2f fF, buffer %s on %s" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [expr {$cap * 1e15}] $name [$old_net getName]]
   incr out_count
+}
+
+# Add the level's antenna diodes at macro pins, where asked
+if {[info exists ::env(ECO_DIODES_TCL)] && $::env(ECO_DIODES_TCL) ne ""} {
+  source $::env(ECO_DIODES_TCL)
 }
 global_connect
 

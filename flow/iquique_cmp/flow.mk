@@ -124,7 +124,7 @@ TOP_FAST_LIBS = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 .PHONY: top-eco top-eco-run
 top-eco: top-gds
 	$(TOP_STAGE) $(TOP_STAMPS)/eco \
-	  --inputs $(TOP_STAMPS)/gds flow/common/eco_pin_buffers.tcl flow/iquique_cmp/eco_trunk.tcl \
+	  --inputs $(TOP_STAMPS)/gds flow/common/eco_pin_buffers.tcl flow/iquique_cmp/eco_trunk.tcl flow/common/eco_diodes.tcl \
 	    flow/common/eco_rounds.py flow/common/eco_extract.tcl flow/common/eco_repair.tcl flow/common/eco_route.tcl \
 	    flow/common/rc_corner.py \
 	    constraints/iquique_cmp/func.sdc constraints/iquique_cmp/shift.sdc $(TOP_PARTITION)/cmp_partition_slow_latency.txt \
@@ -132,8 +132,9 @@ top-eco: top-gds
 	  -- $(MAKE) -j1 --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) top-eco-run
 
 # The first round balances the trunk at sign-off's maximum RC, brings the
-# top's own core_clk groups to the partitions' mean register arrival, and
-# buffers pins and long outputs on the flow's extraction. The timing rounds then repair setup at the slow
+# top's own core_clk groups to the partitions' mean register arrival,
+# buffers pins and long outputs on the flow's extraction, and puts antenna
+# diodes at the SRAMs' inputs and at the cells that partition outputs drive. The timing rounds then repair setup at the slow
 # corner and hold at the fast one in both modes, each on its own extraction
 # at sign-off's RC, until the extracted layout meets them, at most three.
 # On the signing run of 5ed6d2d two left -0.029 ns on one endpoint, and a
@@ -147,6 +148,7 @@ top-eco-run:
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_TRUNK_SPEF=$(TOP_ECO)/rc/max_rc.spef \
 	  ECO_SDC=constraints/iquique_cmp/func.sdc ECO_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
 	  ECO_SLEW_NS=0.35 ECO_REPAIR_DESIGN=0 ECO_REPAIR_TIMING=0 ECO_ANTENNA=1 ECO_FIRST_TCL=flow/iquique_cmp/eco_trunk.tcl \
+	  ECO_DIODES_TCL=flow/common/eco_diodes.tcl \
 	  ECO_PARTITION_LATENCY=$(TOP_PARTITION)/cmp_partition_slow_latency.txt \
 	  ECO_FASTROUTE=flow/iquique_cmp/fastroute.tcl \
 	  FILL_CELLS="$(TOP_FILL_CELLS)" PLATFORM_DIR=$(TOP_PLATFORM) \
@@ -205,3 +207,13 @@ TOP_GDS_PICTURE ?= $(TOP_WORK)/top_gds.png
 top-gds-picture:
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/iquique_cmp/gds_picture.py -rd gds=$(TOP_ECO)/6_final.gds \
 	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(TOP_GDS_PICTURE)
+
+# The ECO's antenna diodes drawn over the top's die and macros, for the
+# run records
+TOP_DIODES_IMAGE ?= $(TOP_WORK)/diodes.png
+.PHONY: top-diodes-image
+top-diodes-image:
+	IMAGE_ODB=$(TOP_ECO)/6_final.odb IMAGE_BOXES=$(TOP_WORK)/diodes.txt IMAGE_PATTERN=eco_diode_* \
+	  openroad -no_init -no_splash -exit flow/common/pad_boxes.tcl
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/common/marks_image.py -rd boxes=$(TOP_WORK)/diodes.txt \
+	  -rd png=$(TOP_DIODES_IMAGE) -rd width=1200 -rd marker=5000

@@ -240,12 +240,13 @@ the SPEF of sign-off's RC corner and a Liberty written from it.
 | `make partition-pads-image` | the partition ECO's `core_clk` pads drawn over the die |
 | `make clock-regions CLOCK_REGIONS_RUN=NAME`, `make clock-regions-bad-input` | latency of every clock region at the slow corner with maximum RC and the fast corner with minimum RC; and the script seen failing |
 | `make checks`, `make checks-bad-input` | flat timing at sign-off's RC, clock tree, partition budgets, clock slew at every tree pin, TopMetal2 spacing, utilization; and each seen failing |
+| `make antenna-strict`, `make antenna-strict-bad-input` | each gate's cumulative antenna ratio at both levels with only the diffusion already joined at each metal counted (a copy of the kit's deck written at run time); and the check seen failing on a bare gate and on a gate whose diode joins only on Metal2 |
 | `make top-long-nets` | the top's connections over 2 mm with their slack at sign-off's maximum RC |
 | `make integration-pins PINS_RUN=NAME` | the outline, macro, pin and strap-end tables of the integration notes |
 | `make scan-flush-partition scan-flush-top scan-flush-bad-input` | scan flush simulation of every chain |
 | `make fourstate fourstate-bad-input` | four-state run of the top RTL after reset |
 | `make top-power-sources` | the top's supply feed points (`signoff/iquique_cmp.sources.toml`) |
-| `make top-image`, `make top-gds-picture` | pictures of the routed top for the run records |
+| `make top-image`, `make top-gds-picture`, `make top-diodes-image` | pictures of the routed top, and of its ECO's antenna diodes, for the run records |
 | `tb/unit/run_lane.sh`, `tb/unit/run_partition.sh` | unit benches |
 
 `build/` is a scratch folder and is never committed. Every stage runs again
