@@ -25,3 +25,5 @@ part_07,cmp_partition,eco,0.644,0.000,0.043,0,n/a,n/a,n/a,7847e81
 top_16,iquique_cmp,eco,0.121,0.000,0.066,0,n/a,n/a,n/a,10c29cb
 sign_03,cmp_partition,signoff,0.644,0.000,0.043,0,0,465700,0.583,7847e81
 sign_03,iquique_cmp,signoff,-0.107,-0.287,0.066,0,0,158455,0.587,7847e81
+top_17,iquique_cmp,eco,0.161,0.000,0.066,0,0,n/a,n/a,0326b93
+part_08,cmp_partition,eco,0.593,0.000,0.042,0,0,n/a,n/a,0326b93
