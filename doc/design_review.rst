@@ -409,8 +409,9 @@ in ``runs/``, not here.
      - The ECO's setup step first buffers every driver under the setup
        margin with more than 0.6 ns of slew (``sg13g2_buf_8`` beside it).
        One round on sign_03's layout buffered five drivers and gave
-       +0.121 ns in sign-off's slack check (run top_16). Not yet shown in a
-       clean signing run.
+       +0.121 ns in sign-off's slack check (run top_16). Fixed in run
+       sign_04: the first round buffered 17 drivers and sign-off reads
+       +0.010 ns, a thin margin.
      - top sign-off
    * - L11
      - Antenna ratios read per metal with only the diffusion already joined

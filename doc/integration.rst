@@ -7,7 +7,8 @@ L-shaped hard block with a bounding box of 5,442.24 x 1,905.12 um, with
 ``cmp_partition`` placed four times inside it. The ports and their function
 are in :doc:`interface`. The figures here come from the final layouts of run
 ``sign_02`` (a clean ``make signoff`` of commit ``f31173e``), except where
-a table names an earlier run.
+a table names another run. The outline, macro, pin and strap-end tables
+come from run ``sign_04`` (commit ``6617357``); they equal sign_02's.
 
 Outline and pins
 ----------------
@@ -211,13 +212,14 @@ by ``flow/common/sdc_standalone.tcl``), as a table that a short
 OpenSTA or another Tcl-based timer that accepts ``-reference_pin``.
 
 Both levels pass sign-off in run ``sign_02`` (release 1.0), in their
-sign-off runs and in their release runs on the same layouts, and the tables
-here come from that run. The top's setup slack at the slow corner with
-maximum RC is 0.007 ns there, and the partition's own ``core_clk`` skew is
-0.382 ns against its 0.35 ns budget. The later run ``sign_03`` brings that
-skew to 0.303 ns but misses the top's setup by 0.107 ns, so the block is
-not signed off (see :doc:`clocking`, ``runs/sign_03.rst`` and
-``signoff/pending``).
+sign-off runs and in their release runs on the same layouts. There the
+top's setup slack at the slow corner with maximum RC is 0.007 ns, and the
+partition's own ``core_clk`` skew is 0.382 ns against its 0.35 ns budget.
+Run ``sign_04`` (release 2.0) brings the skew to 0.303 ns and the top's
+setup to +0.010 ns; both levels pass sign-off and release on its layouts,
+the top with the verdicts of run ``sign_04r`` (see ``runs/sign_04.rst``
+and ``signoff/pending``). The strict antenna reading of
+``make antenna-strict`` is open on sign_04's layouts (review row L11).
 
 Decoding the uplink
 -------------------

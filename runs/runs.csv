@@ -27,3 +27,5 @@ sign_03,cmp_partition,signoff,0.644,0.000,0.043,0,0,465700,0.583,7847e81
 sign_03,iquique_cmp,signoff,-0.107,-0.287,0.066,0,0,158455,0.587,7847e81
 top_17,iquique_cmp,eco,0.161,0.000,0.066,0,0,n/a,n/a,0326b93
 part_08,cmp_partition,eco,0.593,0.000,0.042,0,0,n/a,n/a,0326b93
+sign_04,cmp_partition,signoff,0.644,0.000,0.043,0,0,465700,n/a,6617357
+sign_04,iquique_cmp,signoff,0.010,0.000,0.066,0,0,158660,n/a,6617357

@@ -22,7 +22,7 @@ iquique_cmp,bench_drain_us,9.736
 iquique_cmp,bench_lane_bins_per_cycle,1
 iquique_cmp,bench_lost_samples,0
 iquique_cmp,bench_partition_msps,80
-iquique_cmp,cell_area_um2,158455
+iquique_cmp,cell_area_um2,158657
 iquique_cmp,core_area_um2,1.03681e+07
 iquique_cmp,die_area_um2,1.03681e+07
 iquique_cmp,excepted_endpoints,455
@@ -30,8 +30,8 @@ iquique_cmp,exceptions,40
 iquique_cmp,hold_slack_ns,0.066266
 iquique_cmp,max_delays_ns,8
 iquique_cmp,period_ns,8.5106
-iquique_cmp,power_mw,97.5712
-iquique_cmp,setup_slack_ns,-0.106595
+iquique_cmp,power_mw,97.5761
+iquique_cmp,setup_slack_ns,0.010043
 iquique_cmp,synth_cells,4123
 iquique_cmp,timed_endpoints,4440
-iquique_cmp,wire_length_um,1.46534e+06
+iquique_cmp,wire_length_um,1.46549e+06

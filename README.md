@@ -9,21 +9,44 @@ the top `iquique_cmp`, which holds the rate monitor, framer, two output
 buffers, the AHB-Lite register file and the regional core_clk gates. The
 target is IHP SG13G2 at 117.5 MHz with OpenROAD-flow-scripts.
 
-![The merged top GDS of run sign_03, partitions and SRAMs drawn with their content](runs/sign_03_gds.png)
+![The merged top GDS of run sign_04, partitions and SRAMs drawn with their content](runs/sign_04_gds.png)
 
 The machine's `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts. The design is **not signed off**. The latest clean
-run, sign_03 (one `make -j4 signoff release SIGNOFF_CORES=4` on a clean
-clone of commit `7847e81`, 4 h 33 min, `runs/sign_03.rst`), gives SIGNOFF
-PASS for `cmp_partition` and closes the partition's own `core_clk` skew
-(0.303 ns against 0.35 ns in all four placements). `iquique_cmp` fails
-sign-off on setup alone, -0.107 ns at four partition-enable registers,
-and the flat timing check reads the same paths (`signoff/pending`). The
-fix, a strong buffer after each weak driver of a long wire in the top's
-ECO (commit `10c29cb`), gives +0.121 ns in sign-off's slack check on
-sign_03's layout (run top_16), but no clean run has shown it yet. The
-earlier run sign_02 (commit `f31173e`) passed sign-off at both levels with
-the partition's skew at 0.382 ns.
+SIGNOFF PASS counts. The layouts of run sign_04 (one `make -j4 signoff
+release SIGNOFF_CORES=4` on a clean clone of commit `6617357`, 4 h 25 min,
+`runs/sign_04.rst`) pass sign-off at both levels. `cmp_partition` reads
+SIGNOFF PASS in sign_04's sign-off and release runs. `iquique_cmp` met
+every check in sign_04, setup included (+0.010 ns at the slow corner with
+maximum RC), but read SIGNOFF FAIL there on one item: the pending row kept
+for sign_03's setup miss had nothing under it any more, which the sign-off
+command fails. Run sign_04r judged the same layouts again with that row
+removed (`signoff/pending` of commit `a6587ed`), and the top reads
+SIGNOFF PASS in its sign-off (30 passed) and release (31 passed) runs.
+Every own check of sign_04 passes. These layouts are release 2.0.
+
+Later commits add antenna diodes in both levels' ECOs for a stricter
+antenna reading that sign-off does not make (`make antenna-strict`, review
+row L11). sign_04's layouts fail that reading (the partition has 2 gates over
+the check's bar, the top's GDS 12 with the partition's among them); the diodes clear it on sign_03's layouts (runs
+top_17 and part_08), but no clean run has built them yet.
+
+## Release 2.0
+
+Release 2.0 is the layouts of run sign_04, built from commit `6617357`,
+judged with `signoff/pending` of commit `a6587ed`. `signoff run
+signoff/NAME.toml --release` on those layouts:
+
+| level | release verdict | sign-off verdict |
+|---|---|---|
+| `cmp_partition` | SIGNOFF PASS, 30 passed (sign_04) | SIGNOFF PASS, 29 passed (sign_04) |
+| `iquique_cmp` | SIGNOFF PASS, 31 passed (sign_04r) | SIGNOFF PASS, 30 passed (sign_04r) |
+
+The hand-off views come from the same layouts through `make handoff`
+(`make handoff-check` 41 of 41). Open at the release: the strict antenna
+reading (an own check, which fails), the thin setup margin at the top
+(+0.010 ns) and the mutant survivors. Later commits, from `ac5671a` on,
+add the strict antenna check and change both levels' ECOs; no release has
+been made from them.
 
 ## Release 1.0
 
@@ -45,7 +68,7 @@ release has been made from them.
 
 ## Targets and measured results
 
-Figures come from run sign_03 (commit `7847e81`, both levels built and
+Figures come from run sign_04 (commit `6617357`, both levels built and
 put through sign-off in one clean run) unless the source column says
 otherwise. Figures marked *estimate* rest on an abstract or a typical-only
 view. The die is 1,185.815 um square for the partition and 5,442.24 x
@@ -57,31 +80,33 @@ view. The die is 1,185.815 um square for the partition and 5,442.24 x
 | lane bins per cycle | 1.0 | 1.000 | bench workload |
 | lost samples at full occupancy | 0 | 0 | bench workload |
 | rate change to every quantizer | 6 core cycles | worst 5 core edges, in all 12 runs | `make rate-bound` |
-| coverage, lines and branches | 90% | partition 100% and 98.65%, top 99.27% and 97.71% (the same with the bench of `1ff5ff2`) | sign-off |
-| mutants caught, own bench only | 85% of 30, 70% of 20 | partition 27 and 19, top 28 and 20 (partition 28 and 19 with the bench of `1ff5ff2`) | sign-off release |
+| coverage, lines and branches | 90% | partition 100% and 98.65%, top 99.27% and 97.71% | sign-off |
+| mutants caught, own bench only | 85% of 30, 70% of 20 | partition 28 and 19, top 28 and 20 | sign-off release |
 | SRAMs | 14 | 14 | synthesis |
 | cells (planned 17,000 a partition, 12,000 top, 80,000 in all) | ceiling 34,000 / 24,000 | 19,160 a partition, 4,123 top, 80,763 in all (synthesis) | sign-off `size` |
 | partition setup and hold | met | +0.644 ns, +0.043 ns | sign-off |
 | partition electrical | Liberty and SDC limits | pass, SRAM outputs buffered (worst was 71.81 fF in sign_01) | sign-off |
-| top setup, func, slow, max RC | met | **-0.107 ns** at 4 endpoints (sign_02 +0.007 ns; +0.121 ns with the ECO fix on sign_03's layout, run top_16) | sign-off |
+| top setup, func, slow, max RC | met | +0.010 ns (sign_03 -0.107 ns, sign_02 +0.007 ns) | sign-off |
 | top hold, both modes, fast, min RC | met | +0.066 ns | sign-off |
 | top slew, load, fanout | Liberty and SDC limits | pass | sign-off |
 | clock-pin slew at typical | at most 150 ps | pass at sign-off; 127.0 ps worst over 33,137 tree pins | `make checks` |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns | 4.296 to 4.742 ns, 0.446 ns | `make checks` |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns | 4.299 to 4.739 ns, 0.440 ns | `make checks` |
 | adc_clk insertion and skew | 5.1 ns, 0.7 ns | 1.972 to 2.112 ns, 0.139 ns | `make checks` |
 | link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 1.155 ns, 0.294 ns; 1.180 ns, 0.391 ns | `make checks` |
-| trunk arrivals at the four partition pins | within 150 ps | 61 ps | `make checks` |
-| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.589 to 1.893 ns, skew 0.303 ns (0.382 ns in sign_02); adc 0.795 to 0.872 ns; equal in all four | `make checks` |
+| trunk arrivals at the four partition pins | within 150 ps | 60 ps | `make checks` |
+| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.589 to 1.893 ns, skew 0.303 ns (0.382 ns in sign_02); adc 0.795 to 0.871 ns; equal in all four | `make checks` |
 | gated core_clk flops | at least 90% | 99.5% (15,679 of 15,751) | `make checks` |
-| flat timing, both levels, sign-off's RC | met | **setup -0.107 ns** (the top's miss), hold +0.043 ns | `make checks` |
+| flat timing, both levels, sign-off's RC | met | setup +0.010 ns, hold +0.043 ns | `make checks` |
 | DRC, LVS, antenna | clean | pass at both levels (kit's main and extra rules in the sign-off runs) | sign-off |
+| antenna, each metal with only the diffusion already joined | 220 (kit's 200) | **partition 2 gates over 220, top 12 (the partition's among them)**; 0 with the ECO diodes on sign_03's layouts (runs top_17, part_08) | `make antenna-strict` |
 | IR drop | 1.0% a level | 0.05% partition, 0.32% top | sign-off |
 | power, workload | | 22.3 mW a partition, 97.6 mW the top | sign-off |
 | scan flush, every chain | no bit lost | pass, 4 partition and 20 top chains | own check |
 
 The regional enables' timing at their gates' own clock and the per-region
 latency table are in `doc/clocking.rst` (sign_02) and
-`runs/sign_03_clock_regions.txt`.
+`runs/sign_04_clock_regions.txt`. The top's connections over 2 mm (136)
+have +0.052 ns or more at sign-off's maximum RC (`make top-long-nets`).
 
 ## Status
 
@@ -94,19 +119,17 @@ and the framer's gate opens on the first edge of a link reset (`3da5282`,
 review row T4). sign_02 includes all four.
 
 Closed in this round:
-- Partition `core_clk` skew: the partition's ECO pads every group of sinks
-  more than 0.30 ns before the latest at sign-off's maximum RC (91 pads),
-  keeping each pad only where its registers keep hold at the fast corner,
-  and repairs hold after. The skew is 0.303 ns in all four placements where
-  sign_02 read 0.382 ns (runs part_07 and sign_03, review row L9).
-- Hand-off views: the top's LEF gives the L outline on the `OVERLAP` layer
-  and obstructs nothing in the notch, and the hand-off SDCs carry the
-  reference pins of the sign-off command's port-budget helper as a table,
-  so they source no other file (`make handoff-check`, 41 of 41 items on
-  sign_02's layouts, commit `6b0a617`; not yet run on a clean build).
-- The clock regions report stopped on sign_03's layout, where a
-  `sg13g2_buf_1` pad stood in front of the top's regional gate. It now
-  looks through the smallest buffers as well as delay cells.
+- Top setup at the slow corner with maximum RC (review row L10): the top's
+  ECO now buffers every driver under the setup margin with over 0.6 ns of
+  slew before it sizes cells (commit `10c29cb`). In sign_04 it buffered
+  17 drivers, the three `sg13g2_nand4_1` of sign_03's miss among them,
+  and sign-off reads +0.010 ns (-0.107 ns in sign_03), a thin margin.
+- Hand-off views in a clean build: `make handoff-check` passes 41 of 41
+  items on sign_04's layouts, and its bad input fails the 4 expected ones.
+- Earlier in this round: the partition's own `core_clk` skew (0.303 ns in
+  every placement, runs part_07, sign_03 and sign_04, review row L9), the
+  hand-off LEF's L outline and the standalone hand-off SDCs (`6b0a617`),
+  and the clock regions report's look through small buffers.
 - Earlier rounds: partition electrical, domain skew, partition crossings,
   clock-pin slew, setup on the long top returns at sign-off's RC, hold in
   shift, the framer's root buffer, the flat checks at sign-off's RC, the
@@ -115,24 +138,31 @@ Closed in this round:
   `doc/design_review.rst`).
 
 Open:
-- Top setup, -0.107 ns at the four `u_clock_control.partition_enable`
-  registers in sign_03 (`signoff/pending`, review row L10). A
-  `sg13g2_nand4_1` drives 336 um of wire on the way from the output
-  buffer's read-pointer synchronizers, and the ECO's setup step only sized
-  and swapped cells. The step now buffers every driver under the margin
-  with over 0.6 ns of slew first (commit `10c29cb`). One round on sign_03's
-  layout gave +0.121 ns with sign-off's slack, electrical and clocks checks
-  passing (run top_16). The next clean signing run must show it; sign_02's
-  pass at +0.007 ns was the same path class with less luck.
+- The strict antenna reading (`make antenna-strict`, review row L11,
+  `signoff/pending`). Sign-off's antenna check runs the kit's deck, which
+  counts a driver that joins a net only through a higher metal as a diode
+  at every metal. Read per metal, sign_04's partition has 2 gates over
+  the check's bar of 220 (225.0, inside a lane's state memory) and 6
+  between 200 and 220; the top's GDS has 12 over 220 (two buffers beside
+  partition outputs at 429.7, whose input is the partition's own Metal4
+  route to its pin, and gates inside the top's SRAMs up to 248.4) and 34
+  between 200 and 220. Both levels' ECOs now put `sg13g2_antennanp`
+  diodes at every SRAM input and at the top's cells that partition
+  outputs drive (commit `0326b93`); on sign_03's layouts that leaves no
+  gate over 200 at the partition and none of the top's own, with
+  sign-off's timing, electrical, clock, DRC and LVS checks passing (runs
+  top_17 and part_08). No clean signing run has built them yet, and the
+  partition's views change with them, so the top must be built again.
+- The top's setup margin is +0.010 ns at sign-off. The ECO stops once no
+  endpoint fails, short of its 0.05 ns margin.
 - Review row T5: after a counter clear, an idle partition's `status_lost`
   stays high behind its closed gate until the gate next opens. The
   behaviour is written down in `doc/interface.rst` and held by a test.
 - Mutant survivors. Of those left by sign_01 and sign_02, the lost run's
   `clear_gates` case (commit `0fd33b1`, after the release) catches top 22
   and 26 and control mutant 90, and the gating run's `busy_sweep` case
-  (commit `1ff5ff2`) catches partition 14. Runs mut_partition and mut_top
-  of `1ff5ff2` give partition 28 of 30 and 19 of 20, top 28 of 30 and 20
-  of 20, with the same coverage as before. The written reasons were
+  (commit `1ff5ff2`) catches partition 14. The release runs of sign_04
+  give partition 28 of 30 and 19 of 20, top 28 of 30 and 20 of 20. The written reasons were
   checked against the RTL and the specification of `1ff5ff2`, by reading
   the logic of each mutant through to the level's outputs, and no proof
   tool was run on them. The reason for partition 14 held only in part.
@@ -200,16 +230,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of commit `e3a317f` it passed in 35 minutes, beside a
-layout run; later commits change only the clock regions report, which it
-does not run, the pending list and documents. It runs the
+On a clean clone of commit `0326b93` it passed in 44 minutes, beside
+layout runs, with an environment of `PATH` alone; later commits change
+only the pending list, run records and documents. It runs the
 model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
 `signoff/iquique_cmp_early.toml`, which takes the partition as a black
 box), the four-state run and the rate-bound runs with their expected
 failures, the partition flow through global placement with its placed
 check, the floorplan and scan check (and its expected failure on a bad
-settings file), and `signoff run --early` at both levels.
+settings file), `signoff run --early` at both levels, and the strict
+antenna check on its generated layouts (two that must fail, one that must
+pass).
 
 The whole build, from the committed files to GDS at both levels, the
 hand-off views, both sign-off runs and the project's own checks, and the
@@ -221,7 +253,8 @@ The partition's sign-off runs beside the top's flow. Each sign-off's exit
 status is kept, every own check runs even when one fails, and the target
 fails at the end if anything did. Run sign_03 took 4 h 33 min, the
 release runs and own checks included, and ended with exit status 2 on the
-top's setup.
+top's setup. Run sign_04 took 4 h 25 min and ended with exit status 2 on
+the stale pending row alone.
 
 Hand-off views, in `build/handoff/` (generated, not committed): for each
 level the GDS, LEF (the top's with its L outline), netlist, the standalone
