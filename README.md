@@ -22,13 +22,15 @@ for sign_03's setup miss had nothing under it any more, which the sign-off
 command fails. Run sign_04r judged the same layouts again with that row
 removed (`signoff/pending` of commit `a6587ed`), and the top reads
 SIGNOFF PASS in its sign-off (30 passed) and release (31 passed) runs.
-Every own check of sign_04 passes. These layouts are release 2.0.
+Every own check that commit `6617357` runs passes on them. These layouts
+are release 2.0.
 
 Later commits add antenna diodes in both levels' ECOs for a stricter
 antenna reading that sign-off does not make (`make antenna-strict`, review
-row L11). sign_04's layouts fail that reading (the partition has 2 gates over
-the check's bar, the top's GDS 12 with the partition's among them); the diodes clear it on sign_03's layouts (runs
-top_17 and part_08), but no clean run has built them yet.
+row L11). sign_04's layouts fail that reading (the partition has 2 gates
+over the check's bar, the top's GDS 12 with the partition's among them).
+The diodes clear it in runs top_17 and part_08, but no clean run has built
+them yet.
 
 ## Release 2.0
 
@@ -98,7 +100,7 @@ view. The die is 1,185.815 um square for the partition and 5,442.24 x
 | gated core_clk flops | at least 90% | 99.5% (15,679 of 15,751) | `make checks` |
 | flat timing, both levels, sign-off's RC | met | setup +0.010 ns, hold +0.043 ns | `make checks` |
 | DRC, LVS, antenna | clean | pass at both levels (kit's main and extra rules in the sign-off runs) | sign-off |
-| antenna, each metal with only the diffusion already joined | 220 (kit's 200) | **partition 2 gates over 220, top 12 (the partition's among them)**; 0 with the ECO diodes on sign_03's layouts (runs top_17, part_08) | `make antenna-strict` |
+| antenna, each metal with only the diffusion already joined | 220 (kit's 200) | **partition 2 gates over 220, top 12 (the partition's among them)**; with the ECO diodes none of the top's own on sign_03's top (run top_17) and none on the partition rebuilt from sign_04's base (run part_08) | `make antenna-strict` |
 | IR drop | 1.0% a level | 0.05% partition, 0.32% top | sign-off |
 | power, workload | | 22.3 mW a partition, 97.6 mW the top | sign-off |
 | scan flush, every chain | no bit lost | pass, 4 partition and 20 top chains | own check |
@@ -148,8 +150,9 @@ Open:
   route to its pin, and gates inside the top's SRAMs up to 248.4) and 34
   between 200 and 220. Both levels' ECOs now put `sg13g2_antennanp`
   diodes at every SRAM input and at the top's cells that partition
-  outputs drive (commit `0326b93`); on sign_03's layouts that leaves no
-  gate over 200 at the partition and none of the top's own, with
+  outputs drive (commit `0326b93`). That leaves no gate over 200 on the
+  partition (run part_08, its ECO run again from sign_04's base) and none
+  of the top's own on sign_03's top (run top_17), with
   sign-off's timing, electrical, clock, DRC and LVS checks passing (runs
   top_17 and part_08). No clean signing run has built them yet, and the
   partition's views change with them, so the top must be built again.
