@@ -411,7 +411,8 @@ in ``runs/``, not here.
        One round on sign_03's layout buffered five drivers and gave
        +0.121 ns in sign-off's slack check (run top_16). Fixed in run
        sign_04: the first round buffered 17 drivers and sign-off reads
-       +0.010 ns, a thin margin.
+       +0.010 ns, a thin margin. In sign_05 two rounds buffered 9 and 4
+       drivers and sign-off reads +0.071 ns.
      - top sign-off
    * - L11
      - Antenna ratios read per metal with only the diffusion already joined
@@ -426,7 +427,8 @@ in ``runs/``, not here.
        input and, at the top, beside every cell input that a partition
        output drives (``flow/common/eco_diodes.tcl``). On sign_03's layouts
        the top's own gates pass (run top_17) and so do the partition's
-       (run part_08). Not yet shown in a clean signing run.
+       (run part_08). Fixed in run sign_05, a clean signing run: no gate
+       over 200 at any metal at either level, and sign-off passes at both.
      - ``make antenna-strict``
 
 The coder lane's forwarding (same context on consecutive bins) and the fixed

@@ -8,7 +8,7 @@ L-shaped hard block with a bounding box of 5,442.24 x 1,905.12 um, with
 are in :doc:`interface`. The figures here come from the final layouts of run
 ``sign_02`` (a clean ``make signoff`` of commit ``f31173e``), except where
 a table names another run. The outline, macro, pin and strap-end tables
-come from run ``sign_04`` (commit ``6617357``); they equal sign_02's.
+come from run ``sign_05`` (commit ``0ddfda9``); they equal sign_02's.
 
 Outline and pins
 ----------------
@@ -219,7 +219,11 @@ Run ``sign_04`` (release 2.0) brings the skew to 0.303 ns and the top's
 setup to +0.010 ns; both levels pass sign-off and release on its layouts,
 the top with the verdicts of run ``sign_04r`` (see ``runs/sign_04.rst``
 and ``signoff/pending``). The strict antenna reading of
-``make antenna-strict`` is open on sign_04's layouts (review row L11).
+``make antenna-strict`` fails on sign_04's layouts (review row L11). Run
+``sign_05`` (release 3.0, one ``make signoff release`` of commit
+``0ddfda9``) adds the ECOs' antenna diodes: both levels pass sign-off and
+release in that run, the strict antenna reading passes at both, and the
+top's setup slack is +0.071 ns (``runs/sign_05.rst``).
 
 Decoding the uplink
 -------------------

@@ -29,3 +29,5 @@ top_17,iquique_cmp,eco,0.161,0.000,0.066,0,0,n/a,n/a,0326b93
 part_08,cmp_partition,eco,0.593,0.000,0.042,0,0,n/a,n/a,0326b93
 sign_04,cmp_partition,signoff,0.644,0.000,0.043,0,0,465700,n/a,6617357
 sign_04,iquique_cmp,signoff,0.010,0.000,0.066,0,0,158660,n/a,6617357
+sign_05,cmp_partition,signoff,0.593,0.000,0.042,0,0,469467,n/a,0ddfda9
+sign_05,iquique_cmp,signoff,0.071,0.000,0.048,0,0,163987,n/a,0ddfda9

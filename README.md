@@ -9,28 +9,34 @@ the top `iquique_cmp`, which holds the rate monitor, framer, two output
 buffers, the AHB-Lite register file and the regional core_clk gates. The
 target is IHP SG13G2 at 117.5 MHz with OpenROAD-flow-scripts.
 
-![The merged top GDS of run sign_04, partitions and SRAMs drawn with their content](runs/sign_04_gds.png)
+![The merged top GDS of run sign_05, partitions and SRAMs drawn with their content](runs/sign_05_gds.png)
 
 The machine's `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts. The layouts of run sign_04 (one `make -j4 signoff
-release SIGNOFF_CORES=4` on a clean clone of commit `6617357`, 4 h 25 min,
-`runs/sign_04.rst`) pass sign-off at both levels. `cmp_partition` reads
-SIGNOFF PASS in sign_04's sign-off and release runs. `iquique_cmp` met
-every check in sign_04, setup included (+0.010 ns at the slow corner with
-maximum RC), but read SIGNOFF FAIL there on one item: the pending row kept
-for sign_03's setup miss had nothing under it any more, which the sign-off
-command fails. Run sign_04r judged the same layouts again with that row
-removed (`signoff/pending` of commit `a6587ed`), and the top reads
-SIGNOFF PASS in its sign-off (30 passed) and release (31 passed) runs.
-Every own check that commit `6617357` runs passes on them. These layouts
-are release 2.0.
+SIGNOFF PASS counts. Run sign_05 (one `make -j4 signoff release
+SIGNOFF_CORES=4` on a clean clone of commit `0ddfda9`, 4 h 27 min, exit
+status 0, `runs/sign_05.rst`) built both levels from committed files and
+reads SIGNOFF PASS at both levels, in sign-off and in release, with every
+own check passing, the strict antenna reading (`make antenna-strict`)
+among them. These layouts are release 3.0; the design is signed off at
+commit `0ddfda9`. Later commits hold only run records, documents, an
+empty `signoff/pending` and a `.gitignore` line.
 
-Later commits add antenna diodes in both levels' ECOs for a stricter
-antenna reading that sign-off does not make (`make antenna-strict`, review
-row L11). sign_04's layouts fail that reading (the partition has 2 gates
-over the check's bar, the top's GDS 12 with the partition's among them).
-The diodes clear it in runs top_17 and part_08, but no clean run has built
-them yet.
+## Release 3.0
+
+Release 3.0 is the layouts of run sign_05, built from commit `0ddfda9` in
+one command. `signoff run signoff/NAME.toml --release` on those layouts:
+
+| level | release verdict | sign-off verdict |
+|---|---|---|
+| `cmp_partition` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed |
+| `iquique_cmp` | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed |
+
+The hand-off views come from the same layouts through `make handoff`
+(`make handoff-check` 41 of 41). The top's setup slack is +0.071 ns at
+the slow corner with maximum RC, above the ECO's 0.05 ns aim (sign_04
+had +0.010 ns); the ECO still stops at no failing endpoint rather than at
+its aim, so a later layout can land thinner. Open at the release: review
+row T5 and the mutant survivors (below).
 
 ## Release 2.0
 
@@ -47,8 +53,8 @@ The hand-off views come from the same layouts through `make handoff`
 (`make handoff-check` 41 of 41). Open at the release: the strict antenna
 reading (an own check, which fails), the thin setup margin at the top
 (+0.010 ns) and the mutant survivors. Later commits, from `ac5671a` on,
-add the strict antenna check and change both levels' ECOs; no release has
-been made from them.
+add the strict antenna check and change both levels' ECOs; release 3.0
+is built from them.
 
 ## Release 1.0
 
@@ -70,7 +76,7 @@ release has been made from them.
 
 ## Targets and measured results
 
-Figures come from run sign_04 (commit `6617357`, both levels built and
+Figures come from run sign_05 (commit `0ddfda9`, both levels built and
 put through sign-off in one clean run) unless the source column says
 otherwise. Figures marked *estimate* rest on an abstract or a typical-only
 view. The die is 1,185.815 um square for the partition and 5,442.24 x
@@ -86,29 +92,30 @@ view. The die is 1,185.815 um square for the partition and 5,442.24 x
 | mutants caught, own bench only | 85% of 30, 70% of 20 | partition 28 and 19, top 28 and 20 | sign-off release |
 | SRAMs | 14 | 14 | synthesis |
 | cells (planned 17,000 a partition, 12,000 top, 80,000 in all) | ceiling 34,000 / 24,000 | 19,160 a partition, 4,123 top, 80,763 in all (synthesis) | sign-off `size` |
-| partition setup and hold | met | +0.644 ns, +0.043 ns | sign-off |
+| partition setup and hold | met | +0.593 ns, +0.042 ns | sign-off |
 | partition electrical | Liberty and SDC limits | pass, SRAM outputs buffered (worst was 71.81 fF in sign_01) | sign-off |
-| top setup, func, slow, max RC | met | +0.010 ns (sign_03 -0.107 ns, sign_02 +0.007 ns) | sign-off |
-| top hold, both modes, fast, min RC | met | +0.066 ns | sign-off |
+| top setup, func, slow, max RC | met | +0.071 ns (sign_04 +0.010 ns, sign_03 -0.107 ns) | sign-off |
+| top hold, both modes, fast, min RC | met | +0.048 ns | sign-off |
 | top slew, load, fanout | Liberty and SDC limits | pass | sign-off |
-| clock-pin slew at typical | at most 150 ps | pass at sign-off; 127.0 ps worst over 33,137 tree pins | `make checks` |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns | 4.299 to 4.739 ns, 0.440 ns | `make checks` |
-| adc_clk insertion and skew | 5.1 ns, 0.7 ns | 1.972 to 2.112 ns, 0.139 ns | `make checks` |
-| link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 1.155 ns, 0.294 ns; 1.180 ns, 0.391 ns | `make checks` |
-| trunk arrivals at the four partition pins | within 150 ps | 60 ps | `make checks` |
-| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.589 to 1.893 ns, skew 0.303 ns (0.382 ns in sign_02); adc 0.795 to 0.871 ns; equal in all four | `make checks` |
+| clock-pin slew at typical | at most 150 ps | pass at sign-off; 110.4 ps worst over 33,151 tree pins | `make checks` |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns | 4.392 to 4.831 ns, 0.439 ns | `make checks` |
+| adc_clk insertion and skew | 5.1 ns, 0.7 ns | 2.032 to 2.170 ns, 0.138 ns | `make checks` |
+| link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 1.156 ns, 0.294 ns; 1.056 ns, 0.281 ns | `make checks` |
+| trunk arrivals at the four partition pins | within 150 ps | 40 ps | `make checks` |
+| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.587 to 1.893 ns, skew 0.305 ns (0.382 ns in sign_02); adc 0.795 to 0.871 ns; equal in all four | `make checks` |
 | gated core_clk flops | at least 90% | 99.5% (15,679 of 15,751) | `make checks` |
-| flat timing, both levels, sign-off's RC | met | setup +0.010 ns, hold +0.043 ns | `make checks` |
+| flat timing, both levels, sign-off's RC | met | setup +0.081 ns, hold +0.040 ns | `make checks` |
 | DRC, LVS, antenna | clean | pass at both levels (kit's main and extra rules in the sign-off runs) | sign-off |
-| antenna, each metal with only the diffusion already joined | 220 (kit's 200) | **partition 2 gates over 220, top 12 (the partition's among them)**; with the ECO diodes none of the top's own on sign_03's top (run top_17) and none on the partition rebuilt from sign_04's base (run part_08) | `make antenna-strict` |
+| antenna, each metal with only the diffusion already joined | 220 (kit's 200) | 0 gates over 200 at any metal at both levels, with the ECOs' antenna diodes (sign_04, without them: partition 2 gates over 220, top 12) | `make antenna-strict` |
 | IR drop | 1.0% a level | 0.05% partition, 0.32% top | sign-off |
-| power, workload | | 22.3 mW a partition, 97.6 mW the top | sign-off |
+| power, workload | | 22.4 mW a partition, 98.2 mW the top | sign-off |
 | scan flush, every chain | no bit lost | pass, 4 partition and 20 top chains | own check |
 
 The regional enables' timing at their gates' own clock and the per-region
 latency table are in `doc/clocking.rst` (sign_02) and
-`runs/sign_04_clock_regions.txt`. The top's connections over 2 mm (136)
-have +0.052 ns or more at sign-off's maximum RC (`make top-long-nets`).
+`runs/sign_05_clock_regions.txt`. The top's connections over 2 mm (150)
+have +0.269 ns or more at sign-off's maximum RC (`make top-long-nets`,
+sign_05).
 
 ## Status
 
@@ -121,17 +128,23 @@ and the framer's gate opens on the first edge of a link reset (`3da5282`,
 review row T4). sign_02 includes all four.
 
 Closed in this round:
-- Top setup at the slow corner with maximum RC (review row L10): the top's
-  ECO now buffers every driver under the setup margin with over 0.6 ns of
-  slew before it sizes cells (commit `10c29cb`). In sign_04 it buffered
-  17 drivers, the three `sg13g2_nand4_1` of sign_03's miss among them,
-  and sign-off reads +0.010 ns (-0.107 ns in sign_03), a thin margin.
-- Hand-off views in a clean build: `make handoff-check` passes 41 of 41
-  items on sign_04's layouts, and its bad input fails the 4 expected ones.
-- Earlier in this round: the partition's own `core_clk` skew (0.303 ns in
-  every placement, runs part_07, sign_03 and sign_04, review row L9), the
-  hand-off LEF's L outline and the standalone hand-off SDCs (`6b0a617`),
-  and the clock regions report's look through small buffers.
+- The one-command signing run (run sign_05): `make -j4 signoff release`
+  on a clean clone of `0ddfda9` ends with exit status 0, SIGNOFF PASS at
+  both levels in sign-off and release, and every own check passing.
+- The strict antenna reading (review row L11): both levels' ECOs put
+  `sg13g2_antennanp` diodes at every SRAM input and at the top's cells
+  that partition outputs drive (commit `0326b93`, 680 in each partition,
+  888 at the top). `make antenna-strict` finds no gate over 200 at any
+  metal at either level in sign_05 (sign_04: partition 2 over 220, top
+  12). The row has left `signoff/pending`, which is now empty.
+- The top's setup margin: +0.071 ns at sign-off in sign_05 (sign_04
+  +0.010 ns), after two ECO repair rounds that buffered 9 and 4 weak
+  drivers.
+- Earlier in this round: top setup at the slow corner with maximum RC
+  (review row L10, commit `10c29cb`), hand-off views in a clean build,
+  the partition's own `core_clk` skew (review row L9), the hand-off LEF's
+  L outline and the standalone hand-off SDCs (`6b0a617`), and the clock
+  regions report's look through small buffers.
 - Earlier rounds: partition electrical, domain skew, partition crossings,
   clock-pin slew, setup on the long top returns at sign-off's RC, hold in
   shift, the framer's root buffer, the flat checks at sign-off's RC, the
@@ -140,24 +153,9 @@ Closed in this round:
   `doc/design_review.rst`).
 
 Open:
-- The strict antenna reading (`make antenna-strict`, review row L11,
-  `signoff/pending`). Sign-off's antenna check runs the kit's deck, which
-  counts a driver that joins a net only through a higher metal as a diode
-  at every metal. Read per metal, sign_04's partition has 2 gates over
-  the check's bar of 220 (225.0, inside a lane's state memory) and 6
-  between 200 and 220; the top's GDS has 12 over 220 (two buffers beside
-  partition outputs at 429.7, whose input is the partition's own Metal4
-  route to its pin, and gates inside the top's SRAMs up to 248.4) and 34
-  between 200 and 220. Both levels' ECOs now put `sg13g2_antennanp`
-  diodes at every SRAM input and at the top's cells that partition
-  outputs drive (commit `0326b93`). That leaves no gate over 200 on the
-  partition (run part_08, its ECO run again from sign_04's base) and none
-  of the top's own on sign_03's top (run top_17), with
-  sign-off's timing, electrical, clock, DRC and LVS checks passing (runs
-  top_17 and part_08). No clean signing run has built them yet, and the
-  partition's views change with them, so the top must be built again.
-- The top's setup margin is +0.010 ns at sign-off. The ECO stops once no
-  endpoint fails, short of its 0.05 ns margin.
+- The top's ECO stops once no endpoint fails, not at its 0.05 ns setup
+  aim; sign_05 ends above the aim (+0.071 ns), sign_04 ended below it
+  (+0.010 ns).
 - Review row T5: after a counter clear, an idle partition's `status_lost`
   stays high behind its closed gate until the gate next opens. The
   behaviour is written down in `doc/interface.rst` and held by a test.
@@ -165,7 +163,8 @@ Open:
   `clear_gates` case (commit `0fd33b1`, after the release) catches top 22
   and 26 and control mutant 90, and the gating run's `busy_sweep` case
   (commit `1ff5ff2`) catches partition 14. The release runs of sign_04
-  give partition 28 of 30 and 19 of 20, top 28 of 30 and 20 of 20. The written reasons were
+  give partition 28 of 30 and 19 of 20, top 28 of 30 and 20 of 20, and
+  so do those of sign_05. The written reasons were
   checked against the RTL and the specification of `1ff5ff2`, by reading
   the logic of each mutant through to the level's outputs, and no proof
   tool was run on them. The reason for partition 14 held only in part.
@@ -235,7 +234,7 @@ The test command, which CI runs through `.ci/run`:
 
 On a clean clone of commit `0326b93` it passed in 44 minutes, beside
 layout runs, with an environment of `PATH` alone; later commits change
-only the pending list, run records and documents. It runs the
+only the pending list, run records, documents and `.gitignore`. It runs the
 model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
 `signoff/iquique_cmp_early.toml`, which takes the partition as a black
@@ -257,7 +256,8 @@ status is kept, every own check runs even when one fails, and the target
 fails at the end if anything did. Run sign_03 took 4 h 33 min, the
 release runs and own checks included, and ended with exit status 2 on the
 top's setup. Run sign_04 took 4 h 25 min and ended with exit status 2 on
-the stale pending row alone.
+the stale pending row alone. Run sign_05 took 4 h 27 min and ended with
+exit status 0.
 
 Hand-off views, in `build/handoff/` (generated, not committed): for each
 level the GDS, LEF (the top's with its L outline), netlist, the standalone
