@@ -232,9 +232,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of commit `0326b93` it passed in 44 minutes, beside
-layout runs, with an environment of `PATH` alone; later commits change
-only the pending list, run records, documents and `.gitignore`. It runs the
+On a clean clone of commit `de3db77` it passed in 33 minutes, with an
+environment of `PATH` and an empty `HOME` alone. It runs the
 model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
 `signoff/iquique_cmp_early.toml`, which takes the partition as a black
