@@ -71,10 +71,11 @@ floorplan-check-partition: partition-ci
 ci: model-test bench coverage mutants fourstate fourstate-bad-input rate-bound rate-bound-bad-input partition-ci \
   floorplan-check-partition early-partition early-top antenna-strict-bad-input
 
-# Hand-off views of both levels: GDS, LEF, netlist, the SDC of both modes,
-# and at each corner the SPEF of its RC corner (the flow's extraction, with
-# its capacitance scaled as sign-off does: maximum RC at slow, nominal at
-# typical, minimum RC at fast) and a Liberty written from that SPEF
+# Hand-off views of both levels: GDS, LEF with the antenna areas of its
+# pins, netlist, the SDC of both modes, and at each corner the SPEF of its
+# RC corner (the flow's extraction, with its capacitance scaled as sign-off
+# does: maximum RC at slow, nominal at typical, minimum RC at fast) and a
+# Liberty of each mode written from that SPEF
 HANDOFF = build/handoff
 HANDOFF_PARTITION = $(HANDOFF)/cmp_partition
 HANDOFF_TOP = $(HANDOFF)/iquique_cmp
@@ -82,13 +83,17 @@ TOP_ECO_RESULTS = build/iquique_cmp/results/ihp-sg13g2/iquique_cmp/eco
 PARTITION_ECO_RESULTS = build/cmp_partition/results/ihp-sg13g2/cmp_partition/eco
 HANDOFF_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 HANDOFF_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P
+HANDOFF_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 HANDOFF_RC = $(PYTHON) flow/common/rc_corner.py
 HANDOFF_THREADS ?= 4
 
 # One corner's views in a session of its own: level, corner, cell corner,
-# SRAM corner, Liberty of the blocks inside
+# SRAM corner, Liberty of the blocks inside, mode (func when empty)
 handoff_views = VIEWS_ODB=$(if $(filter iquique_cmp,$(1)),$(TOP_ECO_RESULTS),$(PARTITION_ECO_RESULTS))/6_final.odb \
-  VIEWS_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef VIEWS_SDC=constraints/$(1)/func.sdc VIEWS_CORNER=$(2) VIEWS_OUT=$(HANDOFF)/$(1) \
+  VIEWS_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef VIEWS_SDC=constraints/$(1)/$(or $(6),func).sdc VIEWS_CORNER=$(2) \
+  VIEWS_MODE=$(6) VIEWS_OUT=$(HANDOFF)/$(1) \
   VIEWS_LIBS="$(HANDOFF_CELLS)_$(3).lib $(HANDOFF_SRAM)_512x32_c2_bm_bist_$(4).lib $(HANDOFF_SRAM)_512x16_c2_bm_bist_$(4).lib $(5)" \
   env -u FLOW_SCAN_FREE openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/common/views_abstract.tcl
 
@@ -100,8 +105,18 @@ handoff_sdc = STANDALONE_ODB=$(if $(filter iquique_cmp,$(1)),$(TOP_ECO_RESULTS),
   STANDALONE_LIBS="$(HANDOFF_CELLS)_slow_1p08V_125C.lib $(HANDOFF_SRAM)_512x32_c2_bm_bist_slow_1p08V_125C.lib $(HANDOFF_SRAM)_512x16_c2_bm_bist_slow_1p08V_125C.lib $(3)" \
   env -u FLOW_SCAN_FREE openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/common/sdc_standalone.tcl
 
-.PHONY: handoff handoff-check handoff-check-bad-input signoff
+# Antenna areas on a level's LEF pins: level, LEFs of the blocks inside
+handoff_antenna = ANTENNA_ODB=$(if $(filter iquique_cmp,$(1)),$(TOP_ECO_RESULTS),$(PARTITION_ECO_RESULTS))/6_final.odb \
+  ANTENNA_LEF=$(HANDOFF)/$(1)/$(1).lef ANTENNA_CELL_LEFS="$(HANDOFF_CELL_LEFS) $(2)" \
+  openroad -no_init -no_splash -exit flow/common/lef_antenna.tcl
+
+# The views from the routed databases as they stand, without building them:
+#   make handoff-views TOP_ECO_RESULTS=... PARTITION_ECO_RESULTS=... HANDOFF=...
+.PHONY: handoff handoff-views handoff-check handoff-check-bad-input signoff
 handoff: partition-views top-eco
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP)
 	cp $(PARTITION_ECO_RESULTS)/6_final.gds $(HANDOFF_PARTITION)/cmp_partition.gds
 	cp $(PARTITION_ECO_RESULTS)/6_final.v $(HANDOFF_PARTITION)/cmp_partition.v
@@ -111,6 +126,10 @@ handoff: partition-views top-eco
 	$(call handoff_views,cmp_partition,slow,slow_1p08V_125C,slow_1p08V_125C)
 	$(call handoff_views,cmp_partition,typ,typ_1p20V_25C,typ_1p20V_25C)
 	$(call handoff_views,cmp_partition,fast,fast_1p32V_m40C,fast_1p32V_m55C)
+	$(call handoff_views,cmp_partition,slow,slow_1p08V_125C,slow_1p08V_125C,,shift)
+	$(call handoff_views,cmp_partition,typ,typ_1p20V_25C,typ_1p20V_25C,,shift)
+	$(call handoff_views,cmp_partition,fast,fast_1p32V_m40C,fast_1p32V_m55C,,shift)
+	$(call handoff_antenna,cmp_partition)
 	$(call handoff_sdc,cmp_partition,func)
 	$(call handoff_sdc,cmp_partition,shift)
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_TOP)/iquique_cmp.gds
@@ -121,13 +140,18 @@ handoff: partition-views top-eco
 	$(call handoff_views,iquique_cmp,slow,slow_1p08V_125C,slow_1p08V_125C,$(HANDOFF_PARTITION)/cmp_partition_slow.lib)
 	$(call handoff_views,iquique_cmp,typ,typ_1p20V_25C,typ_1p20V_25C,$(HANDOFF_PARTITION)/cmp_partition_typ.lib)
 	$(call handoff_views,iquique_cmp,fast,fast_1p32V_m40C,fast_1p32V_m55C,$(HANDOFF_PARTITION)/cmp_partition_fast.lib)
+	$(call handoff_views,iquique_cmp,slow,slow_1p08V_125C,slow_1p08V_125C,$(HANDOFF_PARTITION)/cmp_partition_shift_slow.lib,shift)
+	$(call handoff_views,iquique_cmp,typ,typ_1p20V_25C,typ_1p20V_25C,$(HANDOFF_PARTITION)/cmp_partition_shift_typ.lib,shift)
+	$(call handoff_views,iquique_cmp,fast,fast_1p32V_m40C,fast_1p32V_m55C,$(HANDOFF_PARTITION)/cmp_partition_shift_fast.lib,shift)
 	OUTLINE_ODB=$(TOP_ECO_RESULTS)/6_final.odb OUTLINE_LEF=$(HANDOFF_TOP)/iquique_cmp.lef \
 	  openroad -no_init -no_splash -exit flow/common/lef_outline.tcl
+	$(call handoff_antenna,iquique_cmp,$(HANDOFF_PARTITION)/cmp_partition.lef)
 	$(call handoff_sdc,iquique_cmp,func,$(HANDOFF_PARTITION)/cmp_partition_slow.lib)
 	$(call handoff_sdc,iquique_cmp,shift,$(HANDOFF_PARTITION)/cmp_partition_slow.lib)
 
 # Every view of both levels there and not empty, Liberty names and SPEF
-# corners as above, and each SDC read on its netlist with no unmatched
+# corners as above, the shift Liberty's arcs at every scan port, the antenna
+# areas at every LEF pin, and each SDC read on its netlist with no unmatched
 # object. It reads what is in the folder and builds nothing.
 HANDOFF_CHECK_LOGS = $(CHECKS_OUT)/handoff
 HANDOFF_CHECK_LIBS = $(HANDOFF_CELLS)_slow_1p08V_125C.lib $(HANDOFF_SRAM)_512x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -139,7 +163,10 @@ handoff-check:
 	$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK_LOGS)/good)
 
 # The same check on a copy of the hand-off folder without the top's fast
-# SPEF and with a func SDC that names a port the top does not have
+# SPEF and fast shift Liberty, with a func SDC that names a port the top
+# does not have, a shift SDC that sources the helper, a top LEF without its
+# outline and antenna areas, and a slow shift Liberty that is the top's func
+# one renamed, whose scan inputs have no arc
 HANDOFF_BAD = $(CHECKS_OUT)/handoff_bad
 handoff-check-bad-input:
 	rm -rf $(HANDOFF_BAD)
@@ -148,13 +175,56 @@ handoff-check-bad-input:
 	  for view in $(abspath $(HANDOFF))/$$level/*; do ln -s $$view $(HANDOFF_BAD)/$$level/; done; \
 	done
 	rm $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_fast.spef $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_func.sdc \
-	  $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift.sdc $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef
+	  $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift.sdc $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef \
+	  $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift_fast.lib $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift_slow.lib
 	sed 's/get_ports {HSEL /get_ports {HSEL_N /' $(HANDOFF_TOP)/iquique_cmp_func.sdc > $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_func.sdc
 	grep -q 'HSEL_N' $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_func.sdc
 	cp constraints/iquique_cmp/shift.sdc $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift.sdc
-	sed '/LAYER OVERLAP/,/^  END$$/{/LAYER OVERLAP/d;/RECT/d}' $(HANDOFF_TOP)/iquique_cmp.lef > $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef
-	! grep -q OVERLAP $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef
-	$(call handoff_check,$(HANDOFF_BAD),$(HANDOFF_CHECK_LOGS)/bad,view iquique_cmp_fast.spef;sdc iquique_cmp_func.sdc;outline iquique_cmp.lef;standalone iquique_cmp_shift.sdc)
+	sed '/LAYER OVERLAP/,/^  END$$/{/LAYER OVERLAP/d;/RECT/d}; /^ *ANTENNA/d' $(HANDOFF_TOP)/iquique_cmp.lef \
+	  > $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef
+	! grep -q -e OVERLAP -e ANTENNA $(HANDOFF_BAD)/iquique_cmp/iquique_cmp.lef
+	sed 's/^library (iquique_cmp_slow)/library (iquique_cmp_shift_slow)/' $(HANDOFF_TOP)/iquique_cmp_slow.lib \
+	  > $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift_slow.lib
+	grep -q '^library (iquique_cmp_shift_slow)' $(HANDOFF_BAD)/iquique_cmp/iquique_cmp_shift_slow.lib
+	$(call handoff_check,$(HANDOFF_BAD),$(HANDOFF_CHECK_LOGS)/bad,view iquique_cmp_fast.spef;view iquique_cmp_shift_fast.lib;sdc iquique_cmp_func.sdc;outline iquique_cmp.lef;antenna iquique_cmp.lef;standalone iquique_cmp_shift.sdc;arcs iquique_cmp_shift_slow.lib)
+
+# Reference arrivals of the top's hand-off SDCs and the worst slack above
+# each port group's budget, at each corner and mode, from the hand-off views
+# in the folder (doc/integration_references.inc, committed):
+#   make integration-references REFERENCE_RUN=sign_05
+REFERENCE_RUN ?= unnamed
+REFERENCE_OUT = $(CHECKS_OUT)/references
+reference_arrivals = set -o pipefail; \
+  REFERENCE_LIBS="$(HANDOFF_CELLS)_$(3).lib $(HANDOFF_SRAM)_512x32_c2_bm_bist_$(4).lib $(HANDOFF_SRAM)_512x16_c2_bm_bist_$(4).lib \
+    $(HANDOFF_PARTITION)/cmp_partition_$(if $(filter shift,$(1)),shift_)$(2).lib" \
+  REFERENCE_NETLIST=$(HANDOFF_TOP)/iquique_cmp.v REFERENCE_TOP=iquique_cmp REFERENCE_SPEF=$(HANDOFF_TOP)/iquique_cmp_$(2).spef \
+  REFERENCE_SDC=$(HANDOFF_TOP)/iquique_cmp_$(1).sdc REFERENCE_CORNER=$(2) REFERENCE_MODE=$(1) \
+  REFERENCE_OUT=$(REFERENCE_OUT)/$(1)_$(2).txt sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
+  flow/checks/reference_arrivals.tcl 2>&1 | tee $(REFERENCE_OUT)/$(1)_$(2).log | grep --line-buffered -E '^(reference_arrivals:|Error)'
+
+.PHONY: integration-references doc-tables
+integration-references:
+	test "$(REFERENCE_RUN)" != unnamed
+	rm -rf $(REFERENCE_OUT)
+	mkdir -p $(REFERENCE_OUT)
+	$(call reference_arrivals,func,slow,slow_1p08V_125C,slow_1p08V_125C)
+	$(call reference_arrivals,func,typ,typ_1p20V_25C,typ_1p20V_25C)
+	$(call reference_arrivals,func,fast,fast_1p32V_m40C,fast_1p32V_m55C)
+	$(call reference_arrivals,shift,slow,slow_1p08V_125C,slow_1p08V_125C)
+	$(call reference_arrivals,shift,typ,typ_1p20V_25C,typ_1p20V_25C)
+	$(call reference_arrivals,shift,fast,fast_1p32V_m40C,fast_1p32V_m55C)
+	REFERENCE_TABLES=$(REFERENCE_OUT) REFERENCE_RUN=$(REFERENCE_RUN) REFERENCE_TARGET=integration-references \
+	  REFERENCE_DOC=doc/integration_references.inc sta -no_init -no_splash -exit flow/checks/reference_doc.tcl
+
+# Every generated table of the documents, from one run's layouts and
+# hand-off views:
+#   make doc-tables DOC_RUN=sign_05
+doc-tables:
+	test -n "$(DOC_RUN)"
+	$(MAKE) --no-print-directory integration-pins PINS_RUN=$(DOC_RUN)
+	$(MAKE) --no-print-directory trunk-table TRUNK_RUN=$(DOC_RUN)
+	$(MAKE) --no-print-directory clocking-tables CLOCK_REGIONS_RUN=$(DOC_RUN)
+	$(MAKE) --no-print-directory integration-references REFERENCE_RUN=$(DOC_RUN)
 
 # Every level from the committed files to GDS, the hand-off views, the
 # sign-off runs and the project's own checks. Run it as make -j2 signoff:

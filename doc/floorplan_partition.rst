@@ -89,27 +89,40 @@ lane 1 stream                               north  beyond them, 30.72 um gap
 Supply
 ------
 
-The grid uses Metal1, Metal5 and TopMetal1. The partition's signals route
-on Metal2 to Metal5, and the supply pins are the TopMetal1 straps, which
-reach the die edge so that the top can join them from TopMetal2 anywhere
-along them. The SRAMs' supply pins are upright Metal4 straps, so the
-unturned burst buffer is crossed by Metal5 and the turned lane SRAMs by
-TopMetal1.
+Over the cells the grid is the Metal1 rails under TopMetal1 columns, at the
+platform's width and pitch, and Metal5 is used over the burst buffer only
+(``flow/cmp_partition/pdn.tcl``). The specification's plan put the grid on
+Metal5 and TopMetal1 over the whole partition. A Metal5 line over the cells
+lies on the rails' via stacks to TopMetal1 and cuts off every rail of the
+other net, which ``pdngen`` reported as ``PDN-0179 Unable to repair all
+channels``, so the cells have no Metal5 lines. Every rail reaches a
+TopMetal1 column of its net at least every 75.6 um through a stacked via.
+The partition's static IR drop is 0.05% in sign-off's run sign_05, against
+the partition's 1.0% share of the 2% limit.
+
+The partition's signals route on Metal2 to Metal5. The supply pins are the
+TopMetal1 columns, which reach the die edge so that the top can join them
+from TopMetal2 anywhere along them. The SRAMs' supply pins are upright
+Metal4 straps. The unturned burst buffer is crossed by Metal5 lines, which
+join the TopMetal1 columns above it. The turned lane SRAMs' straps run east
+and west and are joined to the TopMetal1 columns that cross them, three of
+each net over each SRAM, with no lines of their own.
 
 ==============================  ==========  ==========  ==========  ==============================
 shapes                          layer       direction   width (um)  pitch (um)
 ==============================  ==========  ==========  ==========  ==============================
 cell rails                      Metal1      horizontal  0.44        3.78 (rows)
-partition straps, supply pins   TopMetal1   vertical    2.2         75.6
+columns, supply pins            TopMetal1   vertical    2.2         75.6 for each net, VDD and VSS
+                                                                    37.8 apart, die height
 burst buffer lines              Metal5      horizontal  2.2         20.0, over the SRAM only
-lane SRAM columns               TopMetal1   vertical    2.2         20.0, over the SRAMs only
 ==============================  ==========  ==========  ==========  ==============================
 
-Metal5 is not used over the cells. A Metal5 line there lies on the rails'
-via stacks to TopMetal1 and cuts off every rail of the other net, which
-``pdngen`` reported as ``PDN-0179 Unable to repair all channels``. The
-shortest VDD! straps of the SRAMs are 47 um long, so the SRAM lines are
-20 um apart and cross each strap at least twice.
+The shortest VDD! straps of the SRAMs are 47 um long, so the burst buffer's
+lines are 20 um apart and cross each strap at least twice. A macro grid with
+TopMetal1 lines of its own over the lane SRAMs cut the cell grid's columns at
+the west SRAM, and ``check_power_grid`` then found every rail above the
+burst buffer and west of its east edge cut off (``PSM-0038``), although each
+rail had its via stacks. The lane SRAMs therefore get connections only.
 
 Scan
 ----
@@ -137,20 +150,26 @@ flop is behind the partition's regional gate in the top.
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the partition's registers
-and are derived in ``constraints/cmp_partition/func.sdc`` and
-``shift.sdc``. Every input is driven by ``sg13g2_buf_4`` and every output
-loads 10 fF.
+The budgets count from the mean clock arrival at the partition's registers.
+:doc:`specification` derives them under Partition port budgets, with the
+5% derate on the trunk that the partition alone does not see. The
+partition's constraints (``constraints/cmp_partition/func.sdc`` and
+``shift.sdc``) still hold the figures with which release 3.0 was built, and
+take the new ones at the partition's next layout. Every input is driven by
+``sg13g2_buf_4`` and every output loads 10 fF.
 
-========================================  =====  ========  =========  =========
-ports                                     mode   clock     input      output
-========================================  =====  ========  =========  =========
-core_clk inputs and outputs, ``scan_in``  func   core_clk  0 to 3 ns  0 to 3 ns
+========================================  =====  ========  ============  =============  ==============
+ports                                     mode   clock     release 3.0   next layout    next layout
+                                                           input and     input          output
+                                                           output
+========================================  =====  ========  ============  =============  ==============
+core_clk inputs and outputs, ``scan_in``  func   core_clk  0 to 3 ns     0 to 3.3 ns    0 to 3.3 ns
 and ``scan_out`` 0 to 2
-``adc_bus``, ``adc_rst_n``, chain 3 scan  func   adc_clk   0 to 11    0 to 11
-``status_pending``                        func   adc_clk              4 ns bound
-every port                                shift  own       0 to 12    0 to 12
-========================================  =====  ========  =========  =========
+``adc_bus``                               func   adc_clk   0 to 11       -0.1 to 11.2
+``adc_rst_n``, chain 3 scan               func   adc_clk   0 to 11       0 to 11.2      0 to 11.2
+``status_pending``                        func   adc_clk   4 ns bound                   4 ns bound
+every port                                shift  own       0 to 12       0 to 12        0 to 12
+========================================  =====  ========  ============  =============  ==============
 
 ``status_pending`` is a crossing into the top's synchronizer and is held by a
 ``set_max_delay`` of 4 ns, half of the 8 ns crossing bound.

@@ -9,9 +9,12 @@ a notch that the block leaves empty for the front end's bandgap and ADC
 reference. The die is the bounding box of the L, and the notch is kept
 free by blockages.
 
-The flow computes every size below from the partition's abstract when it
-builds the top (``flow/iquique_cmp/outline.tcl``), so you get a new outline
-whenever the partition changes size. The figures in this file are those of
+The notch is an input. The analog layout fixes it, and its corners are
+committed in ``flow/iquique_cmp/notch.txt`` (release 3.0's). The outline
+script (``flow/iquique_cmp/outline.tcl``) takes the die and the column from
+that file and places the partitions under it, and it stops when they, the
+150 um north strip and the 20 um east strip do not fit. The top's floorplan
+check holds the placed layout to the same file. The figures in this file are those of
 run ``top_11``, built on the partition of run ``part_06`` (1,185.845 um
 square), unless a figure names another run. Edges are snapped to the cell
 site grid (0.48 um across, 3.78 um row height), so that rows and tracks line
@@ -26,10 +29,12 @@ repeat at the pitch *P*, the largest multiple of 0.48 um that is not over
 *W* + 40 um. A 20 um strip on the east side ends the south strip and the
 power lines.
 
-The notch is a quarter of the bounding box. Its width is fixed by the leg
-(the die width *D* less the column), so its height *h* follows from
+The notch's corners come from ``notch.txt``. In release 3.0 they were
+derived as a quarter of the bounding box: the notch's width is fixed by the
+leg (the die width *D* less the column), so its height *h* followed from
 *h* (*D* - 519.84) = 0.25 *D* (*L* + *h*), where *L* is the height of the
-leg, from the south edge to the top of the north strip.
+leg, from the south edge to the top of the north strip. The table gives
+that rule and the values it gave, which the file now holds.
 
 =======================  ===========================================  ==============
 quantity                 rule                                         value (um)
@@ -125,22 +130,12 @@ use of Metal3 and Metal5 at global route.
 Clock trunks
 ------------
 
-Lengths are Manhattan distances along the path that the trunk script lays
-(below), from the clock pin through the regional gate to each partition's
-clock pin, with the pin and gate places of run ``top_11``.
+Each trunk branch runs from its clock pin, through the regional gate for
+``core_clk``, to a partition's clock pin, along the path that the trunk
+script lays (below). ``make trunk-table`` reads the branches from the routed
+top:
 
-==========  ===============  ==================  =========================
-clock       from             to                  length (um)
-==========  ===============  ==================  =========================
-core_clk    west edge        ``u_partition0``    1,591
-            centre,          ``u_partition1``    2,809
-            y = 952.56       ``u_partition2``    4,027
-                             ``u_partition3``    5,252
-adc_clk     south edge,      ``u_partition0``    1,577
-            x = 2,990.40     ``u_partition1``    352
-                             ``u_partition2``    949
-                             ``u_partition3``    2,175
-==========  ===============  ==================  =========================
+.. include:: floorplan_trunks.inc
 
 The ``core_clk`` branch to ``u_partition3`` is the longest and sets the
 trunk's insertion. The other three branches are padded to its arrival, so
@@ -153,7 +148,7 @@ The flow lays the trunks itself before the tree is built
 #. A ``sg13g2_buf_16`` beside each of the ``core_clk`` and ``adc_clk`` pins
    drives the root net.
 #. Each partition's regional gate drives a chain of ``sg13g2_buf_8``, one
-   every 700 um. The chain runs east through the gap between the output
+   every 500 um. The chain runs east through the gap between the output
    buffers, north up the channel east of the column and along the middle
    of the north strip, and drops to the partition's ``core_clk`` pin. The
    ``adc_clk`` chains run from the port along the middle of the south
@@ -177,8 +172,14 @@ The flow lays the trunks itself before the tree is built
    four partition pins plus the partition's mean register arrival behind
    its pin, which the partition's views record for each clock
    (``cmp_partition_slow_latency.txt``), or the latest point where one
-   cannot come that early. The ECO then aims the partition pins at the
-   top's registers on the extracted layout.
+   cannot come that early.
+#. The ECO times the extracted layout at sign-off's maximum RC and pads the
+   early branches of each clock again at their start, until the four
+   partition pins lie within 40 ps of the latest pin, or of the arrival that
+   meets the top's own registers where that is later
+   (``flow/iquique_cmp/eco_trunk.tcl``). The estimate alone does not hold
+   on the routed layout, where the four ``core_clk`` pins stood 370 ps apart
+   before the ECO balanced them (``top_09``).
 
 The output buffers' link_clk pins are taken off the tree while it is built
 and then hang on a buffer of their own beside a leaf of the register tree,

@@ -315,25 +315,47 @@ def check_wide_spacing(design):
 
 # Levels
 
-def outline(settings):
-    script = f"source {ROOT}/flow/iquique_cmp/outline.tcl\nputs \"$::notch $::column_width\"\n"
-    run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
-                         env=dict(os.environ, PARTITION_LEF=settings["PARTITION_LEF"]))
-    if run.returncode != 0:
-        raise RuntimeError(f"outline: {run.stderr.strip()}")
-    values = [float(value) for value in run.stdout.split()]
-    return values[:4], values[4]
+NOTCH_FILE = os.path.join(ROOT, "flow", "iquique_cmp", "notch.txt")
+NORTH_STRIP = 150.0
+EAST_STRIP = 20.0
 
 
-def check_top(design, settings):
+def read_notch(path):
+    """The notch's corners x0, y0, x1, y1 in um, from the fixed input file."""
+    if not os.path.isfile(path):
+        raise RuntimeError(f"no notch file {path}")
+    corners = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = re.fullmatch(r"(x0|y0|x1|y1)\s+([0-9.]+)", line)
+            if not match or match.group(1) in corners:
+                raise RuntimeError(f"unexpected line in {path}: {line}")
+            corners[match.group(1)] = float(match.group(2))
+    missing = [name for name in ("x0", "y0", "x1", "y1") if name not in corners]
+    if missing:
+        raise RuntimeError(f"{path} gives no {', '.join(missing)}")
+    return [corners[name] for name in ("x0", "y0", "x1", "y1")]
+
+
+def check_top(design, settings, notch_file):
     dbu = design.dbu
     die_setting = [round(float(value) * dbu) for value in settings["DIE_AREA"].split()]
     report("outline", die_setting == design.die,
            f"die {[design.um(v) for v in design.die]} um, settings {settings['DIE_AREA']}")
 
-    # Notch keep-out
-    notch_um, column_width = outline(settings)
+    # Notch at the die's north-east corner, as the analog layout fixes it
+    notch_um = read_notch(notch_file)
+    column_width = notch_um[0]
     notch = [round(value * dbu) for value in notch_um]
+    passed = design.die[:2] == [0, 0] and design.die[2:] == notch[2:] and 0 < notch[0] < notch[2] \
+        and 0 < notch[1] < notch[3]
+    report("notch corner", passed,
+           f"notch {notch_um} um from {os.path.relpath(notch_file, ROOT)}, die {[design.um(v) for v in design.die]} um")
+
+    # Notch keep-out
     inside = [clean(inst.getName()) for inst in design.block.getInsts() if overlaps(design.box(inst.getBBox()), notch)]
     rows = [row.getName() for row in design.block.getRows() if overlaps(design.box(row.getBBox()), notch)]
     covered = {obstruction.getBBox().getTechLayer().getName() for obstruction in design.block.getObstructions()
@@ -371,6 +393,18 @@ def check_top(design, settings):
            ", ".join(f"{clean(inst.getName())} adc_bus{order[inst.getName()]} {inst.getOrient()} at "
                      f"{design.um(inst.getBBox().xMin())},{design.um(inst.getBBox().yMin())}" for inst in by_x)
            or "no partition")
+
+    # Partitions and strips under the notch
+    if partitions:
+        north_strip = design.um(notch[1] - max(inst.getBBox().yMax() for inst in partitions))
+        east_strip = design.um(notch[2] - max(inst.getBBox().xMax() for inst in partitions))
+        west_gap = design.um(min(inst.getBBox().xMin() for inst in partitions) - notch[0])
+        passed = north_strip >= NORTH_STRIP - TOLERANCE and east_strip >= EAST_STRIP - TOLERANCE and west_gap >= 0
+        report("notch fit", passed,
+               f"north strip {north_strip:.3f} um (at least {NORTH_STRIP:.0f}), east strip {east_strip:.3f} um "
+               f"(at least {EAST_STRIP:.0f}), first partition {west_gap:.3f} um east of the column")
+    else:
+        report("notch fit", False, "no partition")
 
     # Channels
     edges = [round(column_width * dbu)] + [edge for inst in by_x for edge in (inst.getBBox().xMin(), inst.getBBox().xMax())]
@@ -516,6 +550,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--floorplan-odb", help="the floorplan database (partition: core area)")
     parser.add_argument("--netlist-odb", help="the synthesized database (partition: cell and SRAM area)")
+    parser.add_argument("--notch", default=NOTCH_FILE, help="the top's fixed notch (top only)")
     parser.add_argument("--expect-fail", metavar="CHECK", help="pass only if this check fails")
     args = parser.parse_args()
 
@@ -530,7 +565,7 @@ def main():
         check_settings(args.level, settings)
         design = Design(args.odb)
         if args.level == "iquique_cmp":
-            check_top(design, settings)
+            check_top(design, settings, args.notch)
         else:
             if not args.floorplan_odb or not args.netlist_odb:
                 raise RuntimeError("the partition needs --floorplan-odb and --netlist-odb for its starting utilization")

@@ -3,7 +3,7 @@
 .PHONY: checks checks-bad-input checks-flat-timing checks-flat-timing-bad checks-clock-tree checks-clock-tree-bad \
   checks-partition-clocks checks-partition-clocks-bad checks-tm2-spacing checks-tm2-spacing-bad checks-tm2-cases \
   checks-top-utilization checks-top-utilization-bad checks-placed-top checks-clock-slew checks-clock-slew-bad \
-  clock-regions clock-regions-bad-input antenna-strict antenna-strict-bad-input
+  clock-regions clock-regions-bad-input clocking-tables trunk-table antenna-strict antenna-strict-bad-input
 
 CHECKS_OUT ?= build/checks
 CHECKS_JOBS ?= 3
@@ -232,3 +232,23 @@ clock-regions-bad-input: $(CLOCK_REGIONS_SPEF)/iquique_cmp_max_rc.spef $(CLOCK_R
 	  bash -c '$(call clock_regions,slow corner with maximum RC,$(CHECKS_SLOW_LIBS),$(CLOCK_REGIONS_BAD)/iquique_cmp_no_clock_pins.v,$(word 1,$^),$(word 2,$^),$(CLOCK_REGIONS_BAD)/no_clock_pins.txt)'
 	flow/checks/expect_fail.sh $(CLOCK_REGIONS_BAD)/missing_spef.log "$(CLOCK_REGIONS_BAD)/missing.spef" -- \
 	  bash -c '$(call clock_regions,slow corner with maximum RC,$(CHECKS_SLOW_LIBS),$(CHECKS_TOP_NETLIST),$(CLOCK_REGIONS_BAD)/missing.spef,$(word 2,$^),$(CLOCK_REGIONS_BAD)/missing_spef.txt)'
+
+# Tables of the clocking plan and the integration notes from the measured
+# regions (doc/clocking_regions.inc and doc/integration_latency.inc,
+# committed). Measure the run's layout first under its own name, so that
+# the tables carry it:
+#   make clocking-tables CLOCK_REGIONS_RUN=sign_05
+clocking-tables: $(CLOCK_REGIONS_SLOW) $(CLOCK_REGIONS_FAST) flow/checks/clock_regions_doc.tcl
+	test "$(CLOCK_REGIONS_RUN)" != unnamed
+	REGIONS_SLOW=$(CLOCK_REGIONS_SLOW) REGIONS_FAST=$(CLOCK_REGIONS_FAST) REGIONS_RUN=$(CLOCK_REGIONS_RUN) \
+	  REGIONS_TARGET=clocking-tables REGIONS_CLOCKING_DOC=doc/clocking_regions.inc \
+	  REGIONS_INTEGRATION_DOC=doc/integration_latency.inc sta -no_init -no_splash -exit flow/checks/clock_regions_doc.tcl
+
+# Length, buffers and pad cells of each trunk branch of the routed top
+# (doc/floorplan_trunks.inc, committed):
+#   make trunk-table TRUNK_RUN=sign_05
+TRUNK_RUN ?= unnamed
+trunk-table:
+	test "$(TRUNK_RUN)" != unnamed
+	TRUNK_ODB=$(CHECKS_TOP_ODB) TRUNK_OUT=doc/floorplan_trunks.inc TRUNK_RUN=$(TRUNK_RUN) TRUNK_TARGET=trunk-table \
+	  openroad -no_init -no_splash -exit flow/checks/trunk_table.tcl

@@ -74,6 +74,53 @@ proc lef_outline {path} {
   return [list $size $overlap $routing]
 }
 
+# Give the antenna statements of each signal pin of a LEF macro: its
+# direction, its gate area and its diffusion area, either empty if not
+# stated
+proc lef_antenna {path} {
+  set stream [open $path]
+  set pins {}
+  set pin ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      dict set pins $pin {direction "" use SIGNAL gate "" diff ""}
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s+(\S+)\s*;} $line -> direction]} {
+      dict set pins $pin direction $direction
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} {
+      dict set pins $pin use $use
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> value]} {
+      dict set pins $pin gate $value
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNADIFFAREA\s+([0-9.eE+-]+)} $line -> value]} {
+      dict set pins $pin diff $value
+    }
+  }
+  close $stream
+  dict filter $pins script {name item} { expr {[dict get $item use] ni {POWER GROUND}} }
+}
+
+# Give the timing arcs of a Liberty's block cell that end on each port, as
+# a dict of port name to arc roles
+proc liberty_arcs {path library cell_name} {
+  if {[catch {read_liberty $path} message]} {
+    puts "handoff_check: $path does not read: $message"
+    return {}
+  }
+  set cell [get_lib_cells -quiet $library/$cell_name]
+  if {![llength $cell]} {
+    return {}
+  }
+  set arcs {}
+  foreach port [get_lib_pins -of_objects $cell] {
+    dict set arcs [get_name $port] {}
+  }
+  foreach arc_set [$cell timing_arc_sets] {
+    dict lappend arcs [get_name [$arc_set to]] [$arc_set role]
+  }
+  return $arcs
+}
+
 set corners {slow typ fast}
 array set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
 foreach level {cmp_partition iquique_cmp} {
@@ -83,7 +130,7 @@ foreach level {cmp_partition iquique_cmp} {
   # Check that every view is there and not empty
   set views [list $level.gds $level.lef $level.v]
   foreach corner $corners {
-    lappend views ${level}_$corner.lib ${level}_$corner.spef
+    lappend views ${level}_$corner.lib ${level}_shift_$corner.lib ${level}_$corner.spef
   }
   lappend views ${level}_func.sdc ${level}_shift.sdc
   foreach view $views {
@@ -95,11 +142,64 @@ foreach level {cmp_partition iquique_cmp} {
 
   # Check each Liberty's name and each SPEF's RC corner against the nominal
   foreach corner $corners {
-    set view ${level}_$corner.lib
-    if {$have($view)} {
-      set name [liberty_name [file join $folder $view]]
-      item "library $view" [expr {$name eq "${level}_$corner"}] "library ($name)"
+    foreach library [list ${level}_$corner ${level}_shift_$corner] {
+      set view $library.lib
+      if {$have($view)} {
+        set name [liberty_name [file join $folder $view]]
+        item "library $view" [expr {$name eq $library}] "library ($name)"
+      }
     }
+  }
+
+  # Check that the shift Liberty times every scan port: setup and hold at
+  # each scan input, and a clock-to-output arc at each scan output.
+  # scan_en and test_mode hold the mode and carry no arc.
+  foreach corner $corners {
+    set library ${level}_shift_$corner
+    if {!$have($library.lib)} continue
+    set arcs [liberty_arcs [file join $folder $library.lib] $library $level]
+    set inputs [lsort -dictionary [lsearch -all -inline -regexp [dict keys $arcs] {^scan_in\[\d+\]$}]]
+    set outputs [lsort -dictionary [lsearch -all -inline -regexp [dict keys $arcs] {^scan_out\[\d+\]$}]]
+    set untimed {}
+    foreach port $inputs {
+      set roles [dict get $arcs $port]
+      if {"setup" ni $roles || "hold" ni $roles} { lappend untimed $port }
+    }
+    foreach port $outputs {
+      if {"Reg Clk to Q" ni [dict get $arcs $port]} { lappend untimed $port }
+    }
+    set passed [expr {[llength $inputs] && [llength $outputs] == [llength $inputs] && ![llength $untimed]}]
+    if {![dict size $arcs]} {
+      set detail "no cell $level read from library $library"
+    } elseif {[llength $untimed]} {
+      set detail "[llength $untimed] scan ports without their arcs, first [lindex $untimed 0]"
+    } else {
+      set detail "[llength $inputs] scan inputs with setup and hold, [llength $outputs] scan outputs with clock to output"
+    }
+    item "arcs $library.lib" $passed $detail
+  }
+
+  # Check that every signal pin of the LEF states its antenna areas: the
+  # gate area at an input, the driver's diffusion at an output
+  if {$have($level.lef)} {
+    set pins [lef_antenna [file join $folder $level.lef]]
+    set inputs 0
+    set outputs 0
+    set bare {}
+    dict for {pin item} $pins {
+      if {[dict get $item direction] eq "OUTPUT"} {
+        incr outputs
+        set diff [dict get $item diff]
+        if {$diff eq "" || $diff <= 0.0} { lappend bare $pin }
+      } else {
+        incr inputs
+        if {[dict get $item gate] eq ""} { lappend bare $pin }
+      }
+    }
+    set passed [expr {[dict size $pins] && ![llength $bare]}]
+    item "antenna $level.lef" $passed [expr {[llength $bare] ?
+      "[llength $bare] of [dict size $pins] signal pins without their antenna area, first [lindex $bare 0]" :
+      "$inputs inputs with a gate area, $outputs outputs with a diffusion area"}]
   }
   set nominal ""
   if {$have(${level}_typ.spef)} {

@@ -10,15 +10,23 @@ foreach name {VIEWS_ODB VIEWS_SPEF VIEWS_SDC VIEWS_CORNER VIEWS_LIBS VIEWS_OUT} 
   }
 }
 set corner $::env(VIEWS_CORNER)
-puts "views_abstract: $corner corner, $::env(VIEWS_ODB)"
+set mode func
+if {[info exists ::env(VIEWS_MODE)] && $::env(VIEWS_MODE) ne ""} {
+  set mode $::env(VIEWS_MODE)
+}
+if {$mode ni {func shift}} {
+  puts "views_abstract: FAIL unknown mode $mode"
+  exit 1
+}
+puts "views_abstract: $corner corner, $mode mode, $::env(VIEWS_ODB)"
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEWS_ODB)
 set design [[ord::get_db_block] getName]
 
-# Read the functional constraints with the tree built, and leave out the
-# input drivers while doing so. write_timing_model would count the driving
+# Read the mode's constraints with the tree built, and leave out the input
+# drivers while doing so. write_timing_model would count the driving
 # cell into every arc from an input, and the top has drivers of its own.
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
@@ -32,6 +40,15 @@ read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+
+# Write the shift mode's Liberty alone. Its LEF and latencies are those of
+# the functional views.
+if {$mode eq "shift"} {
+  set lib_file [file join $::env(VIEWS_OUT) ${design}_shift_$corner.lib]
+  write_timing_model -library_name ${design}_shift_$corner -cell_name $design $lib_file
+  puts "views_abstract: wrote $lib_file"
+  exit 0
+}
 
 # Write the mean clock arrival at the registers of each clock, which the
 # top balances its own sinks against

@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(absp
   WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=$(TOP_CORES) PARTITION_DIR=$(abspath $(TOP_PARTITION))
 TOP_FACTS = cores=$(TOP_CORES) flow=$(FLOW_HOME) pdk=$(PDK_ROOT)
 
-.PHONY: top top-synth top-floorplan top-place top-check top-timing top-bad-input
+.PHONY: top top-synth top-floorplan top-place top-check top-timing top-bad-input top-bad-notch
 
 top: top-check top-timing
 
@@ -50,6 +50,7 @@ top-place: top-floorplan
 top-check: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/check \
 	  --inputs $(TOP_STAMPS)/place $(TOP_CONFIG) flow/check_floorplan.py flow/iquique_cmp/outline.tcl \
+	    flow/iquique_cmp/notch.txt \
 	  --facts $(TOP_FACTS) \
 	  -- env PARTITION_DIR=$(abspath $(TOP_PARTITION)) $(PYTHON) flow/check_floorplan.py --level iquique_cmp \
 	    --odb $(TOP_RESULTS)/3_place.odb --config $(TOP_CONFIG)
@@ -66,6 +67,31 @@ top-timing: top-place
 top-bad-input: top-place
 	env PARTITION_DIR=$(abspath $(TOP_PARTITION)) $(PYTHON) flow/check_floorplan.py --level iquique_cmp \
 	  --odb $(TOP_RESULTS)/3_place.odb --config tests/cases/floorplan_wrong_layer.mk --expect-fail "routing layers"
+
+# Show the outline and the floorplan check refusing a notch that leaves the
+# north strip too little height above the partitions
+TOP_BAD_NOTCH = tests/cases/floorplan_notch_low.txt
+top-bad-notch: top-place
+	sh flow/checks/expect_fail.sh $(TOP_WORK)/bad_notch/outline.log "the north strip needs" -- \
+	  env NOTCH_FILE=$(TOP_BAD_NOTCH) PARTITION_LEF=$(abspath $(TOP_PARTITION))/cmp_partition.lef \
+	  tclsh flow/iquique_cmp/outline.tcl
+	env PARTITION_DIR=$(abspath $(TOP_PARTITION)) $(PYTHON) flow/check_floorplan.py --level iquique_cmp \
+	  --odb $(TOP_RESULTS)/3_place.odb --config $(TOP_CONFIG) --notch $(TOP_BAD_NOTCH) --expect-fail "notch fit"
+
+# Time every partition port bit flat and on the partition alone, at
+# sign-off's RC, against the port budgets of the specification; and the
+# check seen failing with an output budget that leaves the partition less
+# than its lane_data paths take
+TOP_PORT_BUDGET = $(PYTHON) flow/checks/port_budget.py $(CHECKS_FLAT_DESIGN) \
+  --slow-libs $(CHECKS_SLOW_LIBS) --fast-libs $(CHECKS_FAST_LIBS) \
+  --top-sdc $(CHECKS_TOP_FUNC_SDC) --partition-sdc $(CHECKS_PARTITION_FUNC_SDC) --jobs 2 --threads 2
+.PHONY: top-port-budget top-port-budget-bad-input
+top-port-budget:
+	$(TOP_PORT_BUDGET) --input-budget 3.3 --output-budget 3.3 --adc-budget 11.2 --out $(CHECKS_OUT)/port_budget
+
+top-port-budget-bad-input:
+	$(TOP_PORT_BUDGET) --input-budget 3.3 --output-budget 6.0 --adc-budget 11.2 --out $(CHECKS_OUT)/port_budget_bad \
+	  --expect-fail "partition side lane_data"
 
 # Clock trunks and trees, the top's sinks balanced to the partitions, and
 # setup and hold repaired at both corners

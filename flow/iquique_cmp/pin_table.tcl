@@ -21,22 +21,7 @@ proc um {value {digits 2}} {
   return $text
 }
 
-# Write an RST table from a header and rows, each a list of cells
-proc rst_table {stream header rows} {
-  set widths [lmap cell $header { string length $cell }]
-  foreach row $rows {
-    set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
-  }
-  set rule [join [lmap width $widths { string repeat = $width }] "  "]
-  puts $stream $rule
-  puts $stream [string trimright [join [lmap width $widths cell $header { format %-*s $width $cell }] "  "]]
-  puts $stream $rule
-  foreach row $rows {
-    puts $stream [string trimright [join [lmap width $widths cell $row { format %-*s $width $cell }] "  "]]
-  }
-  puts $stream $rule
-  puts $stream ""
-}
+source [file join [file dirname [info script]] .. common rst_table.tcl]
 
 # Find the die and the notch, which is the hard placement blockage in the
 # die's north-east corner
