@@ -10,13 +10,19 @@ the RTL was written, rows T1 and T2 are faults that the top-level testbench
 found after the RTL freeze (T2 on a question that the contract had left
 open), and rows L1 to L5 are classes of layout fault that the sign-off of
 run top_11 found, the later L rows those that later runs and own checks
-found. The three RTL changes after the freeze (the fixes of T1,
+found. Rows H1 to H3 and L12 to L14 come from a reading of release 3.0's
+hand-off, row D1 is a deviation from the plan that the same reading found,
+and rows T6 and T7 come from the review of the T5 fix. The three RTL changes after the freeze (the fixes of T1,
 T2 and T3) had the same review as the plan, by a reviewer with no part in
 them, who worked the write and read crossings, back-to-back level changes,
 forced levels, threshold writes and each reset alone and together through
 the RTL by hand and found no fault in them. That review found row T4 beside
 them, in logic that the changes do not touch. The fix of T4 came after
-that review and has not had one of its own.
+that review and has not had one of its own. The fix of T5 (release 3.1)
+had a review of the same kind, which worked the bound, back-to-back
+clears, clears against the gate, losses and resets around the clear through
+the RTL, and simulated them at the top; it found rows T6 and T7 and no
+fault in the window itself.
 An L row whose fix has not landed reads open, with its key in
 ``signoff/pending``. The last column names the testbench run, assertion or
 flow run in this project that checks the case. Results are in the README and
@@ -281,11 +287,40 @@ in ``runs/``, not here.
        ``IRQ_STATUS`` bit with nothing lost. Found while a test was written
        for the lost flag.
      - minor
-     - open: the behaviour is written down in ``doc/interface.rst`` and
-       held by the test, and the RTL is unchanged. Keeping the gate open
-       until the flag has followed the clear would remove it.
-     - lost run, ``clear_gates`` case: ``IRQ_STATUS`` reads 0x0C after the
-       clear and an ``hresetn``
+     - fixed in release 3.1 by a functional ECO on the top
+       (``eco/release_3_1.patch``). The cause is the top's regional gate,
+       which closes on the partition's idle status before the handshake
+       has carried the clear, so the fix is in the top and the partition is
+       unchanged. ``cmp_clear_window`` holds the partition's gate open for
+       40 core cycles after a clear and gives ``IRQ_STATUS`` the lost flag
+       through a core register that reads 0 for those cycles. The bound of
+       35.4 cycles is derived in ``doc/interface.rst``; the 3.0 behaviour is
+       kept there, marked as such.
+     - patched bench: lost run, ``clear_gates`` case (``IRQ_STATUS`` 0x00),
+       and the ``clear_window`` run, an ``hresetn`` at every core cycle of
+       the window; both fail on release 3.0's RTL
+   * - T6
+     - A sample lost in the last core cycles before a clear (``status_lost``
+       rising on C0-3 or C0-2) leaves the top's lost flag high for one or
+       two core cycles before the clear window forces it to 0, shorter than
+       an ``hclk`` period, so its ``IRQ_STATUS`` bit is set or not by the
+       ``hclk`` phase (17 of 63 one-cycle cases unset in a sweep). Release
+       3.0 always set it. Found by the review of the T5 fix.
+     - minor
+     - documented, no RTL change: the clear erases the loss from the count,
+       so either outcome agrees with the count, and
+       ``doc/interface.rst`` states the outcome by the edge of the loss.
+     - review simulation of the T5 fix (pulse sweep); no testbench run
+   * - T7
+     - A core reset before the request that carries a clear reaches the adc
+       side (up to about C0+25) cancels the clear: the count and the flag
+       keep their values, and the flag sets ``IRQ_STATUS`` after the
+       window. This was so in release 3.0 as well. Found by the review of
+       the T5 fix against the new text in ``doc/interface.rst``.
+     - minor
+     - documented, no RTL change: ``doc/interface.rst`` now says that such
+       a clear is cancelled, as the row for ``core_rst_n`` in flight does.
+     - review simulation of the T5 fix; no testbench run
    * - L1
      - Setup misses by 0.166 ns at sign-off's maximum RC on the 5 mm
        configuration return from ``u_partition3/cfg_rvalid`` to
@@ -430,7 +465,137 @@ in ``runs/``, not here.
        (run part_08). Fixed in run sign_05, a clean signing run: no gate
        over 200 at any metal at either level, and sign-off passes at both.
      - ``make antenna-strict``
+   * - H1
+     - The integration notes and the trunk plan of release 3.0 carry the
+       latency and region tables of sign_02 (``core_clk`` 4.351 to
+       4.808 ns where sign_05 reads 4.392 to 4.831 ns, ``link_clk`` 0.865
+       to 1.410 ns against 0.862 to 1.156 ns), and the top floorplan gives
+       700 um trunk stages where the script lays one every 500 um. The
+       notes tell the chip to balance its registers to the middle of the
+       block's range. For ``link_clk`` that is 1.138 ns as written, while
+       the uplink's budgets count from the reference register at 0.906 ns
+       early and 1.002 ns late (sign_05, slow, maximum RC), so a serializer
+       register balanced as told captures 0.23 ns after the early
+       reference, against a 0.0 ns hold budget and 0.505 ns of hold slack
+       at the uplink at that corner.
+     - serious
+     - Every latency, region, trunk, pin and strap table of the notes and
+       the trunk plan is generated from the release's own run by a make
+       target that names it (``make doc-tables DOC_RUN=sign_05``), into
+       committed ``doc/*.inc`` files. A new table gives the reference
+       arrival, early and late, of each clock at each corner and mode, and
+       the slack of each port group above its budgets. The notes tell the
+       chip to balance to the reference arrival and say what a register
+       clocked later or earlier takes from the hold margin. The text quotes
+       no figure that a table gives. The 30 ps of the trunk script and the
+       ECO's 40 ps are both written down.
+     - ``make doc-tables``; ``make clocking-tables`` stops on tables of
+       another run and on a row that goes into no table
+   * - H2
+     - The hand-off Liberty is written from the functional SDC, which holds
+       ``scan_in``, ``scan_en`` and ``test_mode`` constant, so chip-level
+       shift timing finds no check at the scan ports: in sign_05's slow
+       Liberty ``scan_in[16]`` has a capacitance and no timing arc.
+     - serious
+     - The hand-off writes a shift Liberty at each corner at both levels
+       (``NAME_shift_CORNER.lib``), the top's over the partition's shift
+       Liberty, and the notes say which mode each view models. On sign_05's
+       layouts every ``scan_in`` has setup and hold and every ``scan_out``
+       a clock-to-output arc at every corner. ``scan_en`` and
+       ``test_mode`` stay constant in both modes and have no arc, so the
+       notes ask for them to change only while the clocks are stopped.
+     - ``make handoff-check`` (arcs items); ``make
+       handoff-check-bad-input`` on a missing shift Liberty and on the
+       func Liberty renamed
+   * - H3
+     - The hand-off LEFs of both levels come from ``write_abstract_lef``
+       and state no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` on any pin
+       (the top's has no antenna statement at all), so the chip's router
+       counts no gate behind the block's inputs and no driver behind its
+       outputs.
+     - serious
+     - ``flow/common/lef_antenna.tcl`` writes on every signal pin the gate
+       area of the cell inputs on its net inside the block and the
+       diffusion of its diodes and drivers, read from the cell LEFs and the
+       routed database; the notes say how the chip's router uses them. The
+       release 3.1 ECO puts an ``sg13g2_antennanp`` beside the first cell of
+       each top input port that the logic reads, so the LEF states its
+       diffusion. The LEF states no partial metal area, which stays open.
+     - ``make handoff-check`` (antenna items); ``make
+       handoff-check-bad-input`` on the top's LEF without them
+   * - L12
+     - A partition port path that passes the partition alone at zero slack
+       misses flat. The top-side sums in
+       ``constraints/cmp_partition/func.sdc`` (2.98 and 2.87 ns, rounded to
+       3.0 ns) and the 11.0 ns of the ADC inputs derate the data path only.
+       Flat, the trunk from the root to the partition pin (2.66 ns for
+       ``core_clk`` in sign_05, 1.11 ns for ``adc_clk``) is derated late for
+       one register and early for the other, 0.27 ns and 0.11 ns, which the
+       partition alone never sees. In sign_05 the ADC inputs' top side is
+       11.08 ns against the 11.0 ns that the partition was built with, and
+       their hold margin is -0.032 ns.
+     - serious
+     - open until the partition's next layout: the specification's
+       budgets carry the trunk term (3.3 ns for every ``core_clk`` port,
+       11.2 ns and a minimum of -0.1 ns for ``adc_bus``, which leaves the
+       partition 4.95 and 13.05 ns). The partition's SDC keeps 3.0 and
+       11.0 ns in release 3.1, so that ``make signoff`` still rebuilds
+       release 3.0, whose flat paths pass (setup +0.081 ns, hold
+       +0.040 ns).
+     - ``make top-port-budget`` on sign_05 (partition side meets the new
+       budget on every group, by +2.293 ns or more),
+       ``make checks-flat-timing``
+   * - L13
+     - The top's side of eight ``core_clk`` port groups is over its 3.3 ns
+       budget in sign_05, all at ``u_partition3``: ``cfg_rvalid`` 7.27 ns,
+       ``cfg_rdata`` 6.95 ns, ``status_busy`` 5.90 ns, ``lane_ready``
+       5.80 ns, ``lane_valid`` 4.26 ns, ``cfg_wdata`` 3.87 ns,
+       ``rate_level`` 3.72 ns and ``cfg_write`` 3.43 ns. These paths pass
+       flat (``cfg_rvalid`` +0.081 ns) only because the registered ports
+       take 0.8 to 2.1 ns of the partition's 4.95 ns. A partition that used
+       its whole budget on ``cfg_rvalid`` would miss flat by 3.96 ns.
+     - serious
+     - open: the top is routed and release 3.1 does not change it. The
+       partition's next budgets for these groups must follow the top's
+       measured sides, or the top must bring them within 3.3 ns. Until
+       then only the flat timing check holds these paths.
+     - ``make top-port-budget`` (fails on these eight groups, sign_05),
+       ``make checks-flat-timing``
+   * - D1
+     - The plan puts the partition's grid on Metal5 and TopMetal1 over the
+       whole partition. A Metal5 line over the cells lies on the rails' via
+       stacks to TopMetal1 and cuts off every rail of the other net
+       (``pdngen``: ``PDN-0179 Unable to repair all channels``), so that grid
+       cannot be built.
+     - minor
+     - deviation, layout unchanged: over the cells the grid is the Metal1
+       rails under TopMetal1 columns at the platform's width and pitch
+       (2.2 um, 75.6 um for each net), with Metal5 lines (20 um apart) over
+       the burst buffer only and the lane SRAMs' straps joined to the
+       columns that cross them. The partition's static IR drop is 0.05% in
+       sign_05 against its 1.0% share. The specification and
+       ``doc/floorplan_partition.rst`` say so.
+     - partition sign-off (power grid and IR drop), run sign_05
+   * - L14
+     - The analog layout fixes the notch, but ``flow/iquique_cmp/outline.tcl``
+       derived it from the partition's size. A partition of 1,190 um square
+       would have moved the notch from (519.84, 1,375.92)-(5,442.24,
+       1,905.12) to (519.84, 1,379.70)-(5,459.04, 1,908.90) um, and the
+       analog site with it.
+     - serious
+     - fixed: the notch's corners are an input (``flow/iquique_cmp/notch.txt``,
+       release 3.0's, read from sign_05's database). The outline takes the
+       die and the column from it and stops when the partitions, a 150 um
+       north strip and a 20 um east strip do not fit. The top's floorplan
+       check holds the placed layout to the file (``notch corner``,
+       ``notch keep-out``, ``notch fit``). Replayed on sign_05's synthesized
+       top, the floorplan scripts give the die, core, notch blockage and
+       obstructions, 6 macro places, 2,136 rows and 254 pins of sign_05's
+       databases exactly.
+     - ``make top-check`` (35 of 35 on sign_05's placed top),
+       ``make top-bad-notch``
 
 The coder lane's forwarding (same context on consecutive bins) and the fixed
-levels are not review findings. They are checked by the same_context,
-fixed_l0 and fixed_l3 runs.
+levels are not review findings. They are checked by the same_context
+(``gaps_l1_same_context`` in release 3.1's testbench), fixed_l0 and
+fixed_l3 runs.

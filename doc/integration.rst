@@ -3,12 +3,12 @@ Integration notes
 
 ``iquique_cmp`` is placed once on the chip, between the ADC array on its south
 edge and the uplink serializer and chip fabric on its west edge. It is an
-L-shaped hard block with a bounding box of 5,442.24 x 1,905.12 um, with
-``cmp_partition`` placed four times inside it. The ports and their function
-are in :doc:`interface`. The figures here come from the final layouts of run
-``sign_02`` (a clean ``make signoff`` of commit ``f31173e``), except where
-a table names another run. The outline, macro, pin and strap-end tables
-come from run ``sign_05`` (commit ``0ddfda9``); they equal sign_02's.
+L-shaped hard block with ``cmp_partition`` placed four times inside it. The
+ports and their function are in :doc:`interface`. The tables come from run
+``sign_05``, the clean ``make signoff release`` of commit ``0ddfda9`` that is
+release 3.0, and each names its run. The generated ones say which make target
+writes them again, and ``make doc-tables DOC_RUN=NAME`` writes all of them
+from one run's layouts and hand-off views.
 
 Outline and pins
 ----------------
@@ -42,30 +42,57 @@ Clocks
 Every clock enters the block once and is distributed inside it. Drive each
 clock port from your clock tree as one sink. The block's constraints put each
 clock edge at its port at time zero and propagate it through the block's
-trees, so your tree's arrival at the port adds to every figure below. The
-port budgets in :doc:`interface` count from each clock's mean arrival at the
-block's registers, not from the port.
+trees, so your tree's arrival at the port adds to every figure below.
 
-Latency from the clock port to the block's flop and SRAM clock pins, as
-measured by ``make clock-regions`` with each port driven by a
-``sg13g2_buf_4`` as the constraints assume (run ``sign_02``):
+The latency from each clock port to the block's flop and SRAM clock pins is
+measured by ``make clock-regions`` on the flat layout, at the slow corner
+with maximum RC and the fast corner with minimum RC, with the constraints'
+derates (0.95 early, 1.05 late):
 
-============  ==========  =====================  =====================  =====================
-clock         frequency   pin                    slow, max RC (ns)      fast, min RC (ns)
-============  ==========  =====================  =====================  =====================
-core_clk      117.5 MHz   west, y = 952.56       4.351 to 4.808         1.802 to 2.015
-adc_clk       40 MHz      south, x = 2,990.40    2.030 to 2.169         0.852 to 0.918
-link_clk      80 MHz      west, y = 962.64       0.865 to 1.410         0.361 to 0.590
-hclk          50 MHz      west, y = 942.48       0.770 to 0.988         0.321 to 0.414
-============  ==========  =====================  =====================  =====================
+.. include:: integration_latency.inc
 
 Budget these latencies in your clock tree, the whole range at each corner.
-Balance the chip's registers that exchange data with the block (the ADC array
-on ``adc_clk``, the serializer on ``link_clk`` and the fabric on ``hclk``) to
-the middle of the block's range for that clock, from which the port budgets
-count. The four clocks are asynchronous to each other, and the block needs no
-phase relation between them. The trunks and
-the latency of every region inside the block are in :doc:`clocking`.
+The four clocks are asynchronous to each other, and the block needs no phase
+relation between them. The trunks and the latency of every region inside the
+block are in :doc:`clocking`.
+
+Reference arrivals
+~~~~~~~~~~~~~~~~~~
+
+The port budgets of :doc:`interface` count from one register for each
+clock, the register of the top whose clock arrival lies nearest the mean
+arrival of that clock's registers. Its arrival is neither the port's nor the
+middle of the latency range above. The hand-off SDCs name its clock pin
+in their table ``mean_arrival_pins`` and give it to every port delay as
+``-reference_pin``. Setup is then checked against the late arrival at that
+pin and hold against the early one. The hold budget of every port is 0.0 ns
+(the constraints' minimum input and output delay).
+
+``make integration-references`` reads the hand-off views of both modes at
+every corner (netlist, SPEF, standalone SDC and the partition's Liberty of
+that mode) in OpenSTA and writes the reference arrivals, counted from the
+clock port, and the slack that each group of ports keeps above its budgets:
+
+.. include:: integration_references.inc
+
+Balance your registers that exchange data with the block (the ADC array on
+``adc_clk``, the serializer on ``link_clk`` and the fabric on ``hclk``) to
+the reference arrival of their clock, at each corner, added to your tree's
+arrival at the block's clock port. The budgets then hold as written. Where
+you cannot, the difference moves margin between setup and hold:
+
+* A register of yours that captures a block output and is clocked later
+  than the early reference arrival uses up hold margin of that output by the
+  difference. The uplink's outputs have a hold budget of 0.0 ns, so clock
+  the serializer's capture registers no later than the ``link_clk``
+  reference arrival, or later by no more than the uplink's hold slack in the
+  table above less your own register's hold time and plus your wire delay
+  from the port.
+* A register of yours that drives a block input and is clocked earlier than
+  the early reference arrival uses up hold margin of that input in the same
+  way (the ADC buses and the AHB-Lite inputs).
+* A register clocked later than the late reference arrival on a path into
+  the block, or earlier on a path out of it, uses up setup margin.
 
 Resets
 ------
@@ -95,8 +122,8 @@ Scan
 Scan is full and mux-based, with 20 chains at the top. Each chain holds flops
 of one clock only. Chains 0 to 15 run through the partitions, four in each
 partition ``p`` on top chains ``4p`` to ``4p+3``. The lengths below were
-traced with ``flow/scan/scan_chains.py`` on the final netlists of run
-``sign_02``:
+traced with ``flow/scan/scan_chains.py`` by the scan flush check on the
+final netlists of run ``sign_05``:
 
 ==============  ============  =======================================
 chain           clock         flops
@@ -117,6 +144,14 @@ the scan input at every scan flop and forces every clock gate open.
 ``test_mode`` passes the reset pins to the flops past their synchronizers.
 The scan ports have an input and output budget of 10 ns of the 40 ns shift
 period. Capture with ``test_mode`` = 1 has no constraints of its own.
+
+Time the chip's shift paths with the shift Liberty of the hand-off views
+(below), which gives every ``scan_in`` its setup and hold and every
+``scan_out`` its clock-to-output delay. The top's functional Liberty holds
+``scan_in`` constant and has no arc there. ``scan_en`` and ``test_mode``
+select the mode and are constant in both views, so neither view has an arc
+on them and no timing of the block covers a change of ``scan_en``. Change
+them only while the shift clocks are stopped.
 
 In functional mode hold ``scan_en``, ``test_mode`` and every ``scan_in`` at
 0. The functional constraints take them as constants. ``scan_out`` then
@@ -144,86 +179,148 @@ Power
 
 The block has one supply and ground. It routes signals up to TopMetal1 and
 uses TopMetal2 for its power straps. Connect the chip's supply to the
-TopMetal2 strap ends on the block's west and east edges (the table above).
-Sign-off takes the same 217 points as the IR-drop sources, one inside each
-strap end, from ``signoff/iquique_cmp.sources.toml`` (126 at x = 1.0 um on
-the west edge, 91 at x = 5,441.24 um on the east edge). The notch edge has
-no strap end.
+TopMetal2 strap ends on the block's west and east edges (the strap-end table
+above). Sign-off takes one IR-drop source inside each strap end, from
+``signoff/iquique_cmp.sources.toml``. The notch edge has no strap end.
 
 The block's static drop limit is 2% of the supply on each rail, shared as
 1.0% in the top, from the strap ends to the partitions' pins, and 1.0% in the
 partition, from its pins to its cells. The top passes sign-off's IR check fed
-at those points (run ``sign_02``: 0.32%), and the partition passes its own
+at those points (run ``sign_05``: 0.32%), and the partition passes its own
 (0.05%). Your own drop budget therefore ends at the strap ends.
 
 Where your TopMetal2 lines wider than 5 um run beside the block's straps for
 over 50 um, keep 5 um between them (the kit's rule TM2.bR).
 
+Antennas
+--------
+
+Every signal pin of the hand-off LEF states the antenna areas that the
+block adds to the chip's net on it, written from the routed database by
+``flow/common/lef_antenna.tcl``:
+
+=========  ==========================  ===========================================
+pin        statement                   area
+=========  ==========================  ===========================================
+input      ``ANTENNAGATEAREA``         gate area of every cell input on the pin's
+                                       net inside the block, summed from the cell
+                                       LEFs (``ANTENNAMODEL OXIDE1``)
+input      ``ANTENNADIFFAREA``         diffusion of the antenna diodes and drivers
+                                       on that net, where there are any
+output     ``ANTENNADIFFAREA``         diffusion of the driver
+=========  ==========================  ===========================================
+
+The areas are in um\ :sup:`2` and apply to every layer. An input that reaches
+no gate states a gate area of 0. In run ``sign_05`` these are the AHB-Lite
+inputs that the slave does not use (``HBURST``, ``HPROT``, ``HMASTLOCK``,
+``HTRANS[0]``, ``HWDATA[31:30]``).
+
+Let your router and antenna checker read these statements with the LEF. They
+then count the block's gate area into the ratio of every chip net that ends
+on an input, and count a diode's or driver's diffusion on the net as
+protection, as they do for a standard cell. Repair what exceeds the kit's
+antenna rules on your side of the pin, with a diode or a jumper near the
+pin, because the block's own layout is fixed. From release 3.1 an
+``sg13g2_antennanp`` sits beside the first cell of every top input that the
+logic reads (``port_diode_*``), so every such top input states a diffusion
+area. The LEF states no
+``ANTENNAPARTIALMETALAREA``, so the block's own metal between the pin and its
+gates is not in your ratio. Inside the block that metal meets the kit's rules
+and the project's strict reading, which sign-off and ``make antenna-strict``
+check on each level alone.
+
+Spare cells
+-----------
+
+From release 3.1 the top carries spare cells for later metal-only fixes, in
+clusters in the column and the north strip, where the top's logic lies.
+Each cluster has its own tie cells. The partition keeps no spare cells in
+this release. The table below is generated from the ECO's run by
+``make integration-spares``.
+
+.. include:: integration_spares.inc
+
 What the chip provides
 ----------------------
 
 * The four clocks at their ports, asynchronous to each other, and all four
-  at 25 MHz in shift, with the block's latency above budgeted in your tree.
+  at 25 MHz in shift, with the block's latency above budgeted in your tree
+  and the registers that exchange data with the block balanced to the
+  reference arrivals.
 * Each reset low for at least 400 ns.
 * ``scan_en``, ``test_mode`` and ``scan_in`` at 0 in functional mode, and the
-  tester's scan controls in shift.
+  tester's scan controls in shift, with ``scan_en`` and ``test_mode``
+  changed only while the clocks are stopped.
 * Port drivers no weaker than ``sg13g2_buf_4`` and loads of at most 10 fF
   (20 fF on the uplink), which the constraints assume, and the port timing of
   :doc:`interface`.
 * The supply at every TopMetal2 strap end, within your own drop budget.
 * The notch for the bandgap and ADC reference, and no signal routes over the
   block.
+* Antenna repair of your nets at the block's pins, with the areas that the
+  LEF states.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds these views of both levels into ``build/handoff/``
-from a clean checkout, and ``make handoff-check`` confirms that every view is
-there and not empty, that each SPEF has its corner's capacitance scale, and
-that each SDC reads on its netlist in OpenSTA with no unmatched object. The
-views are generated and not kept in the repository.
+from a clean checkout (``make handoff-views`` writes them from routed
+databases that are already built). ``make handoff-check`` confirms that
+every view is there and not empty, that each Liberty carries its own
+library name, that each SPEF has its corner's capacitance scale, that each
+shift Liberty times every scan port, that every signal pin of each LEF
+states its antenna area, and that each SDC reads on its netlist in OpenSTA
+with no unmatched object. The views are generated and not kept in the
+repository.
 
-=====================  ====================================================
-view                   content
-=====================  ====================================================
-``NAME.gds``           layout, the top with the four partitions and SRAMs
-``NAME.lef``           abstract with pins and obstructions
-``NAME.v``             final netlist with scan
-``NAME_slow.spef``     parasitics at maximum RC (the flow's extraction with
-                       its capacitance scaled by 1.12)
-``NAME_typ.spef``      the flow's extraction, nominal RC
-``NAME_fast.spef``     parasitics at minimum RC (capacitance scaled by 0.88)
-``NAME_slow.lib``      timing model at 1.08 V, 125 C, from the slow SPEF
-``NAME_typ.lib``       timing model at 1.20 V, 25 C, from the typical SPEF
-``NAME_fast.lib``      timing model at 1.32 V, -40 C, from the fast SPEF
-``NAME_func.sdc``,     constraints of the ``func`` and ``shift`` modes
-``NAME_shift.sdc``
-=====================  ====================================================
+=========================  ==========  ==================================================
+view                       mode        content
+=========================  ==========  ==================================================
+``NAME.gds``                           layout, the top with the four partitions and SRAMs
+``NAME.lef``                           abstract with pins, their antenna areas and
+                                       obstructions
+``NAME.v``                             final netlist with scan
+``NAME_slow.spef``                     parasitics at maximum RC (the flow's extraction
+                                       with its capacitance scaled by 1.12)
+``NAME_typ.spef``                      the flow's extraction, nominal RC
+``NAME_fast.spef``                     parasitics at minimum RC (capacitance scaled by
+                                       0.88)
+``NAME_slow.lib``          ``func``    timing model at 1.08 V, 125 C, from the slow SPEF
+``NAME_typ.lib``           ``func``    timing model at 1.20 V, 25 C, from the typical SPEF
+``NAME_fast.lib``          ``func``    timing model at 1.32 V, -40 C, from the fast SPEF
+``NAME_shift_slow.lib``    ``shift``   timing model at 1.08 V, 125 C, from the slow SPEF
+``NAME_shift_typ.lib``     ``shift``   timing model at 1.20 V, 25 C, from the typical SPEF
+``NAME_shift_fast.lib``    ``shift``   timing model at 1.32 V, -40 C, from the fast SPEF
+``NAME_func.sdc``          ``func``    constraints of the mode
+``NAME_shift.sdc``         ``shift``   constraints of the mode
+=========================  ==========  ==================================================
 
-``NAME`` is ``iquique_cmp`` or ``cmp_partition``. Each Liberty is written in
-an OpenROAD session of its own, and the top's is written over the partition's
-hand-off Liberty of the same corner. The kit's SRAM timing models are
-characterized at -55 C for the fast corner. The project's SDCs take their
-port budgets from the register nearest the mean clock arrival, which a
-helper of the sign-off command finds on the layout. The hand-off SDCs carry
-that register's clock pin for each clock instead (chosen at the slow corner
-by ``flow/common/sdc_standalone.tcl``), as a table that a short
-``at_mean_arrival`` procedure reads, and source no other file. Read them in
-OpenSTA or another Tcl-based timer that accepts ``-reference_pin``.
+``NAME`` is ``iquique_cmp`` or ``cmp_partition``. A Liberty models one mode.
+The functional one holds ``scan_en`` and ``test_mode`` at 0, and at the top
+also ``scan_in``, as the functional constraints do, so the top's has no arc
+at a scan input. The shift one runs every clock at 40 ns with ``scan_en``
+and ``test_mode`` at 1, so its arcs are those of the scan chains and of the
+ports that the shift constraints budget. Use the functional views for
+functional timing and the shift views for shift timing, each with its own
+SDC.
 
-Both levels pass sign-off in run ``sign_02`` (release 1.0), in their
-sign-off runs and in their release runs on the same layouts. There the
-top's setup slack at the slow corner with maximum RC is 0.007 ns, and the
-partition's own ``core_clk`` skew is 0.382 ns against its 0.35 ns budget.
-Run ``sign_04`` (release 2.0) brings the skew to 0.303 ns and the top's
-setup to +0.010 ns; both levels pass sign-off and release on its layouts,
-the top with the verdicts of run ``sign_04r`` (see ``runs/sign_04.rst``
-and ``signoff/pending``). The strict antenna reading of
-``make antenna-strict`` fails on sign_04's layouts (review row L11). Run
-``sign_05`` (release 3.0, one ``make signoff release`` of commit
-``0ddfda9``) adds the ECOs' antenna diodes: both levels pass sign-off and
-release in that run, the strict antenna reading passes at both, and the
-top's setup slack is +0.071 ns (``runs/sign_05.rst``).
+Each Liberty is written in an OpenROAD session of its own, and the top's is
+written over the partition's hand-off Liberty of the same corner and mode.
+The kit's SRAM timing models are characterized at -55 C for the fast corner.
+The project's SDCs take their port budgets from the register nearest the
+mean clock arrival, which a helper of the sign-off command finds on the
+layout. The hand-off SDCs carry that register's clock pin for each clock
+instead (chosen at the slow corner by ``flow/common/sdc_standalone.tcl``), as
+a table that a short ``at_mean_arrival`` procedure reads, and source no
+other file. Read them in OpenSTA or another Tcl-based timer that accepts
+``-reference_pin``.
+
+Both levels pass sign-off in run ``sign_05`` (release 3.0), in their
+sign-off runs and in their release runs on the same layouts, and the strict
+antenna reading of ``make antenna-strict`` passes at both
+(``runs/sign_05.rst``). That run's own hand-off had neither the shift
+Liberty nor the antenna areas. The reference tables above read views that
+``make handoff-views`` wrote with both from sign_05's layouts.
 
 Decoding the uplink
 -------------------

@@ -240,11 +240,71 @@ and answers 0, so losses before that point are cleared with the count.
 
 The partition's ``status_lost`` port is the adc side's flag taken through
 two flops on the gated ``core_clk``, so it follows a clear only on edges that
-the gate passes. With the gate held open by ``CTRL.gate_auto`` it falls
-within a few handshakes of the clear. An idle partition whose gate may close
-answers the clear and closes its gate before the request that carries the
-clear can cross into ``adc_clk`` and back, so its ``status_lost`` stays high
-until the gate next opens.
+the gate passes. In release 3.1 the top holds the partition's gate open for
+40 core cycles after a clear, and ``status_lost`` falls within that window
+whatever ``CTRL.gate_auto`` allows (see `Counter clear and the lost flag`_).
+
+Counter clear and the lost flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Call C0 the ``core_clk`` edge on which the partition takes the
+``cfg_valid`` that carries a clear (a write of 1 to bit 0 of 0x050). The
+top's clear window for that partition starts on C0 and lasts 40 core cycles,
+so it covers the edges C0+1 to C0+40. During the window:
+
+* the partition's gate is held open, so its core side runs the lost-count
+  handshake without pause;
+* the flag that the ``IRQ_STATUS`` logic sees for that partition reads 0.
+
+From C0+41 on, that flag follows the partition's ``status_lost`` again,
+one core edge behind it. A clear written again during the window restarts
+it.
+
+``status_lost`` falls no later than core edge C0+35, unless a sample is
+lost after the clear. The bound is the handshake's round trip with every
+crossing into ``adc_clk`` waiting a full period for its first edge. In the
+worst case a request without the clear is launched on C0+1, when the clear
+is already pending. That request must finish its four phases, which takes
+at most 6 ``adc_clk`` periods and 6 core cycles (each crossing into
+``adc_clk`` up to 3 periods, each crossing back up to 3 core cycles),
+before the request that carries the clear is launched. That request reaches
+the adc side within 3 ``adc_clk`` periods, where the count and the flag are
+cleared, and the flag takes 2 core cycles to come back::
+
+    C0 + 1 cycle + (6 + 3) x 25 ns + (6 + 2) x 8.51 ns = C0 + 301.6 ns = C0 + 35.4 cycles
+
+The window of 40 cycles leaves 4.6 cycles of that bound unused.
+
+A sample counts as lost after the clear when it is dropped on or after the
+``adc_clk`` edge on which the clear reaches the adc side (a drop on that
+edge counts, as in the ADC capture). Such a loss sets the partition's
+``IRQ_STATUS`` bit by the third ``hclk`` edge after core edge C0+41, or
+after the loss if it comes later. No ``IRQ_STATUS`` bit is set for a
+partition unless a sample is lost after its last clear that took effect.
+This holds for an ``hresetn`` at any cycle after the write of the clear has
+completed, because the clear window runs on ``core_clk`` and an
+``hresetn`` does not reset it.
+
+A clear meets a loss or a core reset as follows:
+
+* A sample lost before the clear reaches the adc side is cleared with the
+  count. Its ``IRQ_STATUS`` bit is set when the partition's ``status_lost``
+  rose on core edge C0-4 or earlier. When it rose on C0-3 or C0-2, the flag
+  is high for only one or two core cycles before the window, and the bit
+  may or may not be set, depending on the ``hclk`` phase. When it rose on
+  C0-1 or later, the bit is not set.
+* A core reset before the request that carries the clear reaches the adc
+  side (up to about C0+25) cancels the clear (see `Requests that meet`_).
+  The count and the flag then keep their values, 0x040 reads the
+  count after the restart, and a flag that is high sets the bit once the
+  window ends.
+
+Release 3.0 behaviour. Release 3.0 had no clear window. An idle partition
+whose gate could close answered the clear and closed its gate before the
+request that carries the clear could cross into ``adc_clk`` and back, so
+its ``status_lost`` stayed high with the count at 0 until the gate next
+opened. An ``hresetn`` in that time set the partition's ``IRQ_STATUS`` bit
+with nothing lost after the clear.
 
 While the gate is open, a read of 0x040 returns the snapshot that the
 handshake last carried, which follows the count by up to one handshake.
@@ -296,9 +356,12 @@ HADDR    domain  access  register
 0x020    core    RO      words written into the output buffer (32 bits)
 =======  ======  ======  ===================================================
 
-An IRQ_STATUS bit is set on a rising edge of a partition's ``status_lost`` or
-of the level-3 signal (the top's level register at 3, forced or not), each
-taken through a two-flop synchronizer into ``hclk``. A signal that is already
+An IRQ_STATUS bit is set on a rising edge of a partition's lost flag or of
+the level-3 signal (the top's level register at 3, forced or not), each
+taken through a two-flop synchronizer into ``hclk``. The lost flag is the
+partition's ``status_lost`` through one ``core_clk`` register that reads 0
+during the partition's clear window (see `Counter clear and the lost
+flag`_). In release 3.0 the synchronizer took ``status_lost`` directly. A signal that is already
 high when the hclk reset ends sets its bit. A set wins over a clear in the
 same cycle. ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` from an hclk register.
 
@@ -428,9 +491,11 @@ closed                                         reset (see `Partition configurati
 Counter clear while a lost-count request is    0x040 reads 0 from the clear on. The answers to requests sent before
 in flight                                      the clear are dropped, so it stays 0 until a count taken after the
                                                clear arrives.
-Counter clear to an idle partition whose      0x040 reads 0. ``status_lost`` stays high until the gate next opens,
-gate may close                                 so an ``hresetn`` in between sets the partition's ``IRQ_STATUS``
-                                               bit (see `Partition configuration bus`_).
+Counter clear to an idle partition whose      0x040 reads 0. The gate stays open for the 40-cycle clear window,
+gate may close                                 ``status_lost`` falls by C0+35, and no ``IRQ_STATUS`` bit is set
+                                               unless a sample is lost after the clear, with or without an
+                                               ``hresetn`` (see `Counter clear and the lost flag`_). In release
+                                               3.0 the flag stayed high until the gate next opened.
 ``CTRL.restart`` while traffic runs            Every lane discards its open segment without a flush and drops a
                                                lane packet that it has partly sent. It initializes its contexts
                                                for 512 cycles and starts again with a restart packet. A frame cut

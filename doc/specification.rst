@@ -472,8 +472,9 @@ which reads as a full buffer.
 Local gates come from enables in the RTL, and they are opened by the reset in
 the same way. All partition flops are behind a regional gate. The ungated
 ``core_clk`` flops are the enable registers, the synchronizers and the rate
-monitor. At least 90% of the ``core_clk`` flops must sit behind a regional or
-local gate. The share is measured on the final netlist.
+monitor, and from release 3.1 the 28 flops of the counter-clear windows
+(see :doc:`interface`). At least 90% of the ``core_clk`` flops must sit
+behind a regional or local gate. The share is measured on the final netlist.
 
 Resets
 ------
@@ -557,12 +558,19 @@ SRAM input hold is met with delay cells (see `Timing budgets`_).
 Floorplan
 ---------
 
-The outline is an L. The flow computes it from the partition's abstract when
-it builds the top (``flow/iquique_cmp/outline.tcl``), so it follows the
-partition's size. The figures below are those of run top_11, built on the
-partition of run part_06, which is 1,185.845 um square. :doc:`floorplan_top`
-gives the same regions in more detail, and :doc:`integration` the outline as
-the chip sees it.
+The outline is an L. The notch at its north-east corner holds the front
+end's bandgap and ADC reference, and the analog layout fixes it, so the
+notch is an input of the flow (``flow/iquique_cmp/notch.txt``) and never
+follows the partition. Its corners are those of release 3.0, from
+(519.84, 1,375.92) to (5,442.24, 1,905.12) um. When the flow builds the top,
+``flow/iquique_cmp/outline.tcl`` takes the die's width and height from the
+notch's north-east corner and the column's width from its west edge, and
+places the partitions and strips under it from the partition's abstract. It
+stops when they do not fit, and the top's floorplan check holds the placed
+layout to the same notch (see `Main sizes`_). The figures below are those of
+run top_11, built on the partition of run part_06, which is 1,185.845 um
+square. :doc:`floorplan_top` gives the same regions in more detail, and
+:doc:`integration` the outline as the chip sees it.
 
 ==============  ==========================  ==========================  =========================================
 region          x (um)                      y (um)                      holds
@@ -600,17 +608,23 @@ snapped to the site and row grid. With the 383,876 um² of cells that
 :doc:`floorplan_partition` counts, that gives a core of 1,169.28 x 1,164.24 um
 and a die of 1,185.845 um square (part_06).
 
-The width follows from the partitions. The column is 519.84 um (520 um
-snapped down to the 0.48 um site), and the first partition starts one channel
-later at 559.68 um. The pitch is the partition and a 40 um channel, snapped
-down to the site, 1,225.44 um. Four partitions and 20 um at the east end give
-559.68 + 3 x 1,225.44 + 1,185.845 + 20 = 5,441.845 um, snapped up to
-5,442.24 um. The long leg is the south strip, a partition and the north strip,
-37.80 + 1,185.845 + 150 = 1,373.645 um, snapped up to a row at 1,375.92 um.
-The notch spans the long leg's width of 5,442.24 - 519.84 = 4,922.40 um. For a
-notch of a quarter of the bounding box its height *h* solves
-4,922.40 *h* = 0.25 x 5,442.24 x (1,375.92 + *h*), which gives 525.58 um and
-a die height of 1,905.12 um once snapped up to a row. The notch is then
+The partitions must fit under the notch. The column is the notch's west
+edge, 519.84 um, and the first partition starts one channel later at
+559.68 um. The pitch is the partition and a 40 um channel, snapped down to
+the 0.48 um site, 1,225.44 um. Four partitions and an east strip of at least
+20 um must end at the notch's east end, the die's width:
+559.68 + 3 x 1,225.44 + 1,185.845 + 20 = 5,441.845 um, within 5,442.24 um.
+The south strip, a partition and a north strip of at least 150 um must end
+below the notch: 37.80 + 1,185.845 + 150 = 1,373.645 um, below 1,375.92 um.
+The outline script stops, and the floorplan check fails, when either sum is
+over. The partition of run sign_05 is 1,185.815 um square, which leaves an
+east strip of 20.425 um and a north strip of 152.305 um.
+
+The notch's corners were set in release 3.0 from the first partition, as a
+quarter of the bounding box. The notch spans the long leg's width of
+5,442.24 - 519.84 = 4,922.40 um, and its height *h* solved
+4,922.40 *h* = 0.25 x 5,442.24 x (1,375.92 + *h*), which gave 525.58 um and
+a die height of 1,905.12 um once snapped up to a row. The notch is
 4,922.40 x 529.20 um, 25.1% of the 5,442.24 x 1,905.12 um bounding box.
 
 The column holds the two turned output buffers, 2 x 685.49 = 1,371 um of its
@@ -667,11 +681,19 @@ of every region.
 Power
 -----
 
-The block runs from one supply. Each partition has a Metal1 rail grid, with
-horizontal Metal5 stripes and vertical TopMetal1 stripes. The Metal5 stripes
-cross the burst buffer's Metal4 straps and the TopMetal1 stripes cross the
-turned lane SRAMs' straps. The partition's supply pins are its TopMetal1
-straps.
+The block runs from one supply. Over its cells a partition's grid is the
+Metal1 rails under vertical TopMetal1 straps, 2.2 um wide and 75.6 um apart
+for each net, the platform's width and pitch. The TopMetal1 straps are the
+partition's supply pins. Metal5 carries horizontal lines over the burst
+buffer only, where they cross its Metal4 straps. The turned lane SRAMs'
+straps are joined to the TopMetal1 straps that pass over them.
+
+This differs from the plan, which put the partition's grid on Metal5 and
+TopMetal1 over the whole partition. Metal5 is left out over the cells
+because a Metal5 line there lies on the rails' via stacks to TopMetal1 and
+cuts off every rail of the other net (``pdngen`` stops with ``PDN-0179``).
+The partition's static IR drop is 0.05% in run sign_05, against its 1.0%
+share below. :doc:`floorplan_partition` lists the shapes.
 
 The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
 Horizontal TopMetal2 straps cross the partitions and are joined to their
@@ -691,7 +713,8 @@ Timing budgets
 
 Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
 also at the fast corner. Setup uncertainty is 3% of each period and hold
-uncertainty is 50 ps. The port budgets are in :doc:`interface`.
+uncertainty is 50 ps. The block's port budgets are in :doc:`interface`,
+and the partition's are derived in `Partition port budgets`_.
 
 =========================================  ==========================================================
 path                                       budget
@@ -715,6 +738,123 @@ partition to top                           One register-to-register path over up
 =========================================  ==========================================================
 
 The SRAM access figures are from the macros' slow Liberty at light load.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and every
+``core_clk`` port is one end of a register-to-register path to the top. The
+partition is timed alone, so its constraints give each port an input or
+output delay that stands for the top's side of the path. The delay counts
+from the mean clock arrival at the partition's registers, as sign-off's
+``at_mean_arrival`` measures it, and it must cover everything on the top's
+side that the partition alone can't see.
+
+Clock variation on the trunk is one of those things. Alone, the partition's
+reference is one of its own registers, so the 5% derates already act on its
+own tree, late at the launch and early at the capture. Flat, a partition
+register and a top register share only the ``core_clk`` port buffer, so the
+trunk from the root to the partition pin is derated too, late for one of
+the two registers and early for the other. The top's side of the budget
+must therefore carry 10% of the trunk. In run sign_05 the trunk takes at
+most 2.66 ns from the root to a partition pin at the slow corner (2.80 ns
+as a late arrival, at ``u_partition2``), which gives 0.27 ns. This is the
+part of the 0.4 ns of derate between launch and capture in :doc:`clocking`
+that lies outside the partition. The flat path from
+``u_clock_control.framer_enable`` to a ``lane_ready`` register of
+``u_partition3`` carries 0.425 ns of derate between its clocks in sign_05,
+of which the partition alone counts about 0.18 ns.
+
+========================================  ==========  ==========
+top side of a ``core_clk`` port (ns)      input       output
+========================================  ==========  ==========
+top register, clock to output             0.45
+enable mask                               0.25
+mask or read-data OR chain                            0.45
+wire, 4.5 mm at 0.4 ns/mm                 1.80        1.80
+top register setup                                    0.15
+5% derate on the data path                0.13        0.12
+port register skew                        0.35        0.35
+5% derate on the trunk, both sides        0.27        0.27
+sum                                       3.25        3.14
+budget                                    3.3         3.3
+========================================  ==========  ==========
+
+The wire figure is an estimate for a repeated Metal3 line at the slow
+corner. Both sums are rounded up to 3.3 ns. Of the 8.51 ns period, 0.26 ns
+is setup uncertainty, so the partition keeps 4.95 ns for each port path.
+
+``adc_bus`` and ``adc_rst_n`` have 10 ns of the 25 ns period at the top's
+pins. The south strip adds the top's input buffer and up to 1.2 mm of
+repeated wire (1.0 ns). The ``adc_clk`` trunk takes at most 1.11 ns from its
+root to a partition pin in sign_05 (1.16 ns late), which adds 0.11 ns. The
+sum of 11.11 ns is rounded up to 11.2 ns, and the partition keeps 13.05 ns
+after the 0.75 ns of uncertainty.
+
+The minimum delays are 0.0 ns, because an input may change at the clock
+edge and the top's registers need no more than their own hold time. The
+trunk term acts on hold as well, with 10% of the trunk at the fast corner
+(0.11 ns for ``core_clk``, 0.05 ns for ``adc_clk``) and at the slow corner,
+so the top's shortest path to or from a partition pin must be at least that
+long. The ``adc_bus`` inputs fall short of it (see below), and their
+minimum is therefore -0.1 ns.
+
+The partition of release 3.0 (run sign_05) was built with 3.0 ns for every
+``core_clk`` port, 11.0 ns for the ADC inputs and minima of 0.0 ns, and
+``constraints/cmp_partition/func.sdc`` keeps these figures, so that ``make
+signoff`` still rebuilds that release. The constraints take the figures of
+this section at the partition's next layout.
+
+``make top-port-budget`` measures a layout against these budgets. It times
+every partition port bit flat, over all four placements at sign-off's RC,
+and on the partition alone with the partition's own constraints. The top's
+side of a path is the budget in the partition's SDC, plus the partition's
+slack alone, less the flat slack, so it includes the trunk term. Scan ports
+carry no functional path, and ``status_pending`` and ``status_lost`` cross
+into another clock under a delay bound, so none of them is measured here.
+Run sign_05, worst bit over the four placements, in ns:
+
+===============  ==========  =========  =========  ==================  ===========
+port group       flat setup  top side   budget     partition slack at  hold margin
+                 slack                             the new budget
+===============  ==========  =========  =========  ==================  ===========
+``core_rst_n``   +6.068      1.384      3.3        +4.151              +0.039
+``restart``      +4.313      3.053      3.3        +4.066              +0.114
+``lane_ready``   +1.524      5.796      3.3        +3.933              +0.081
+``cfg_valid``    +4.875      1.952      3.3        +3.527              +0.098
+``cfg_write``    +3.346      3.427      3.3        +3.473              +0.175
+``cfg_addr``     +3.870      3.220      3.3        +3.434              +0.161
+``cfg_wdata``    +3.086      3.865      3.3        +3.651              +0.169
+``rate_level``   +3.507      3.721      3.3        +3.928              +0.198
+``lane_data``    +2.841      3.053      3.3        +2.293              +0.009
+``lane_valid``   +1.932      4.256      3.3        +2.888              +0.215
+``cfg_rdata``    +0.629      6.954      3.3        +4.092              +0.486
+``cfg_rvalid``   +0.081      7.265      3.3        +4.046              +0.533
+``status_busy``  +1.596      5.899      3.3        +4.195              +0.435
+``adc_rst_n``    +22.360     0.761      11.2       +11.921             +0.100
+``adc_bus``      +12.451     11.076     11.2       +11.703             -0.032
+===============  ==========  =========  =========  ==================  ===========
+
+The hold margin is the flat hold slack less the partition's hold slack
+alone, the lower of the two corners. It is what the top's shortest path
+leaves above the 0.0 ns minimum after the trunk term.
+
+Every path passes flat, and the partition's side meets the new budget on
+every port. The top's side exceeds 3.3 ns on eight groups, all at
+``u_partition3``, the farthest placement: the configuration return
+(``cfg_rvalid`` 7.27 ns, ``cfg_rdata`` 6.95 ns, about 5 mm to the bridge)
+and the handshakes that the top masks with the gate enables (``lane_ready``
+5.80 ns, ``status_busy`` 5.90 ns, ``lane_valid`` 4.26 ns). They pass flat
+because the partition takes only 0.8 to 2.1 ns of its 4.95 ns on those
+ports. A partition that used its whole budget on ``cfg_rvalid`` would miss
+flat by 3.96 ns, so the budget alone does not hold these paths, and the flat
+timing check of ``make checks`` must pass on every layout. ``adc_bus``
+shows the missing trunk term directly: its top side of 11.08 ns is over the
+11.0 ns that the partition was built with, so an ADC path that passed the
+partition alone at zero slack would miss flat by 0.08 ns. Its hold margin
+is -0.032 ns at the slow corner and -0.016 ns at the fast corner, and flat
+hold passes (+0.156 ns at the fast corner) only on the partition's own hold
+margin.
 
 The only crossings are these:
 
@@ -853,6 +993,17 @@ run                  main case                                  directed cases a
                      buffer
 ===================  =========================================  ==============================================
 
+Release 3.1's testbench (``eco/release_3_1.patch``) runs ``gaps_l1`` and
+``same_context`` as one run, ``gaps_l1_same_context``, with every check of
+both, and adds ``clear_window``. That run puts an ``hresetn`` at every core
+edge from 0 to 50 after the write of a clear to an idle partition whose gate
+may close, checks ``IRQ_STATUS`` against the losses after each, and times the
+report of a loss after the clear against the window. It also writes clears
+during continuous loss, a second clear inside the window, a write of 0xFFFE
+to 0x050, and clears with ``adc_clk`` slowed to a 10 us period, under which
+no handshake can finish inside the window. In release 3.1 ``clear_gates``
+expects ``IRQ_STATUS`` 0x00.
+
 The ``busy_sweep`` case holds ``status_busy`` to its definition in
 :doc:`interface` in every cycle. A single word goes into idle partition 0,
 whose gate ``CTRL.gate_auto`` holds open, and a read of its status register
@@ -954,8 +1105,13 @@ has no logic in the domain.
        1 held open by ``gate_auto`` and those of the idle partitions 2 and 3
        closing
      - ``lost`` (``clear_gates``)
-     - ``IRQ_STATUS`` reads 0x0C, because ``status_lost`` has fallen behind
-       the open gates and is still high behind the closed ones
+     - ``IRQ_STATUS`` reads 0x00 in release 3.1, since the clear window
+       holds every gate open until ``status_lost`` has fallen (release 3.0
+       read 0x0C, the flag still high behind the closed gates)
+   * - ``hresetn`` at each core edge from 0 to 50 after the write of a
+       clear to an idle partition whose gate may close (release 3.1)
+     - ``clear_window``
+     - ``IRQ_STATUS`` holds exactly the partitions not yet cleared
    * - Core, link and hclk resets released with ``adc_rst_n`` still held
      - ``gating`` (``idle_gates``)
      - lost count 0 before the first adc cycle

@@ -22,13 +22,8 @@ what = "unread_input"
 names = ["HTRANS[0]", "HWDATA[30]", "HWDATA[31]"]
 reason = "HTRANS[1] alone tells a transfer from IDLE and BUSY, since the slave treats SEQ and NONSEQ alike, and no register holds more than 30 bits of write data."
 
-# Clock-domain crossings of the top. Those inside the partitions are judged
-# by the partition's own run.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave.request", "u_bridge.acknowledge", "u_output_buffer.read_gray", "u_output_buffer.read_pointer[10]", "u_output_buffer.write_gray", "u_output_buffer.write_pointer[10]", "u_partition*.status_lost", "u_partition*.status_pending", "u_rate_monitor.level_max", "u_reset_control.partition_core_reset_n[0]"]
-reason = "Output-buffer pointers cross in Gray code (the top bit is the Gray code's own, which synthesis shares with the binary pointer); the bridge's request and acknowledge are levels of a four-phase handshake; the status levels, the level maximum and the core-ready level are read only after two flops in the other domain."
-
+# Clock-domain crossings of the top, besides the synchronized levels of
+# each release
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n", "hresetn", "adc_rst_n"]

@@ -1,4 +1,4 @@
-include = ["signoff/iquique_cmp.limits.toml", "signoff/iquique_cmp.common.toml", "signoff/iquique_cmp.sources.toml"]
+include = ["signoff/iquique_cmp.limits.toml", "signoff/iquique_cmp.common.toml", "signoff/iquique_cmp.crossings.toml", "signoff/iquique_cmp.sources.toml"]
 design = "design.json"
 
 [files]

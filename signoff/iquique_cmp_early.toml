@@ -1,4 +1,4 @@
-include = ["signoff/iquique_cmp.limits.toml", "signoff/iquique_cmp.common.toml"]
+include = ["signoff/iquique_cmp.limits.toml", "signoff/iquique_cmp.common.toml", "signoff/iquique_cmp.crossings.toml"]
 name = "iquique_cmp"
 design = "design.json"
 

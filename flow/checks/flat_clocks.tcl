@@ -58,9 +58,19 @@ proc region_of {name} {
 sta::worst_slack_cmd max
 set sinks_file [open $::env(FLAT_SINKS).part w]
 set count 0
+set tied 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
+
+  # Spare flops have their clock pin on a tie cell and are no sinks
+  if {![llength $clocks]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr tied
+      continue
+    }
+  }
   if {[llength $clocks] != 1} {
     error "$name has [llength $clocks] clocks, the report needs exactly one"
   }
@@ -70,7 +80,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     [behind_gate $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $name]
   incr count
 }
-progress "$count sinks written"
+progress "$count sinks written, $tied flops with a tied clock pin left out"
 
 # Measure each partition clock pin at the loads of its net inside
 foreach partition $partitions {

@@ -121,12 +121,52 @@ proc buffer_weak_drivers {margin slew_bound} {
   puts "eco_repair: $count weak drivers buffered"
 }
 
+# Note the masters of a functional ECO's start cells (ECO_KEEP_SIZES lists
+# them), which must keep their places
+set start_masters [dict create]
+if {[info exists ::env(ECO_KEEP_SIZES)] && $::env(ECO_KEEP_SIZES) ne ""} {
+  set stream [open $::env(ECO_KEEP_SIZES)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { dict set start_masters $inst [$inst getMaster] }
+  }
+  close $stream
+}
+
 if {$step eq "setup"} {
   buffer_weak_drivers $::env(ECO_MARGIN) 0.6
   repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $::env(ECO_MARGIN) -sequence "sizeup,swap" -repair_tns 100
 } else {
   repair_timing -hold -hold_margin $::env(ECO_MARGIN)
+}
+# A start cell that the repair resized keeps its new size only where it
+# still fits at its place among the other start cells; elsewhere it gets
+# its old master back, since moving it would break the ECO's frozen
+# placement. New cells are legalized around it later.
+if {[dict size $start_masters]} {
+  set resized 0
+  set reverted 0
+  foreach {inst master} $start_masters {
+    if {[$inst getMaster] eq $master} continue
+    incr resized
+    set box [$inst getBBox]
+    set blocked 0
+    foreach other [$block getInsts] {
+      if {$other eq $inst || (![dict exists $start_masters $other] && ![[$other getMaster] isBlock])} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+          [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      $inst swapMaster $master
+      incr reverted
+    }
+  }
+  puts "eco_repair: $resized start cells resized, $reverted of them given their old size back, which did not fit"
 }
 lassign [summary $side] worst failing
 puts [format "eco_repair: %s after %s worst %.3f ns, %d failing endpoints" $tag $side $worst $failing]

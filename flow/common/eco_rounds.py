@@ -59,6 +59,11 @@ def main():
     parser.add_argument("--setrc", required=True, help="the platform's layer RC script")
     parser.add_argument("--setup-margin", type=float, required=True)
     parser.add_argument("--hold-margin", type=float, required=True)
+    parser.add_argument("--setup-aim", type=float, default=None,
+                        help="go on while the slow corner's worst setup slack is below this, not only while an endpoint fails")
+    parser.add_argument("--remake", action="store_true",
+                        help="make every rerouted net again in the route session, so that the router gives it new guides")
+    parser.add_argument("--keep-sizes", help="file of the start cells that the repair may not resize")
     parser.add_argument("--rounds", type=int, default=2)
     parser.add_argument("--threads", type=int, default=8)
     arguments = parser.parse_args()
@@ -97,7 +102,10 @@ def main():
         record.append((round_number, figures))
         summary = ", ".join(f"{tag} {worst:.3f} ns ({failing})" for tag, (worst, failing) in figures.items())
         print(f"eco_rounds: round {round_number} timing: {summary}", flush=True)
-        if all(failing == 0 for _, failing in figures.values()) or round_number > arguments.rounds:
+        met = all(failing == 0 for _, failing in figures.values())
+        if arguments.setup_aim is not None and figures["slow_func"][0] < arguments.setup_aim:
+            met = False
+        if met or round_number > arguments.rounds:
             break
 
         # Repair setup at the slow corner, then hold at the fast one in both modes
@@ -112,13 +120,14 @@ def main():
                      {"ECO_ODB": current, "ECO_OUT": out, "ECO_LIBS": libs, "ECO_SDC": sdc,
                       "ECO_SPEF": os.path.join(rc, f"{spef}.spef"), "ECO_STEP": step, "ECO_MARGIN": str(margin),
                       "ECO_CHANGES": changes, "ECO_FASTROUTE": arguments.fastroute, "ECO_SETRC": arguments.setrc,
-                      "ECO_TAG": tag})
+                      "ECO_TAG": tag, "ECO_KEEP_SIZES": arguments.keep_sizes or ""})
             current = out
         routed = os.path.join(folder, "routed.odb")
         print(f"eco_rounds: round {round_number}, routing", flush=True)
         openroad("eco_route.tcl", os.path.join(folder, "route.log"), arguments.threads,
                  {"ECO_ODB": current, "ECO_OUT": routed, "ECO_CHANGES": changes,
-                  "ECO_FASTROUTE": arguments.fastroute, "FILL_CELLS": arguments.fill_cells})
+                  "ECO_FASTROUTE": arguments.fastroute, "FILL_CELLS": arguments.fill_cells,
+                  "ECO_REMAKE": "1" if arguments.remake else "0", "ECO_KEEP_SIZES": arguments.keep_sizes or ""})
         current = routed
 
     shutil.copyfile(current, arguments.out)

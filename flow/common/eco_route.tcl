@@ -54,10 +54,19 @@ foreach inst $changed {
 }
 puts "eco_route: $remade nets without a wire made again"
 
-# Legalize only the changed cells, with every other cell held in place
+# Legalize only the changed cells, with every other cell held in place. A
+# functional ECO's start cells (ECO_KEEP_SIZES lists them) stay in place
+# even when the repair resized them.
+set keep_places {}
+if {[info exists ::env(ECO_KEEP_SIZES)] && $::env(ECO_KEEP_SIZES) ne ""} {
+  set stream [open $::env(ECO_KEEP_SIZES)]
+  foreach name [split [string trim [read $stream]] "\n"] { dict set keep_places $name 1 }
+  close $stream
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lsearch -exact $changed $inst] < 0 || [dict exists $keep_places [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -76,20 +85,76 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched $net }
   }
 }
+# Kept nets that lost or gained a pin outside the changed cells, where
+# the step before lists them
+if {[info exists ::env(ECO_NETS)] && $::env(ECO_NETS) ne ""} {
+  set stream [open $::env(ECO_NETS)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "eco_route: FAIL $name is listed as touched but is not in the database"
+      exit 1
+    }
+    lappend touched $net
+  }
+  close $stream
+}
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+
+# The incremental router routes only the nets that are made or connected in
+# its own session, and a pin connected again does not count. Where earlier
+# sessions connected new pins to routed nets (ECO_REMAKE = 1), make each
+# such net again here, with its ports, type and rule, so that it gets guides
+# that reach the new pins rather than its old ones.
+if {[info exists ::env(ECO_REMAKE)] && $::env(ECO_REMAKE)} {
+  set remade_touched {}
+  foreach net $touched {
+    set name [$net getName]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set pins [$net getITerms]
+    set ports [$net getBTerms]
+    foreach pin $pins { $pin disconnect }
+    foreach port $ports { $port disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
+    foreach pin $pins { $pin connect $net }
+    foreach port $ports { $port connect $net }
+    lappend remade_touched $net
+  }
+  set touched $remade_touched
+  puts "eco_route: [llength $touched] routed nets made again for the router"
+}
 puts "eco_route: rerouting [llength $touched] nets"
 global_route -end_incremental
-detailed_route -verbose 0
+set started [clock seconds]
+set markers [file rootname $::env(ECO_OUT)]_drc.rpt
+detailed_route -verbose 0 -output_drc $markers
+puts "eco_route: detailed route took [expr {[clock seconds] - $started}] s"
 
 # Repair antennas that the rerouted nets broke
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   puts "eco_route: antenna repair, round $round"
   repair_antennas -ratio_margin 30
-  detailed_route -verbose 0
+  set started [clock seconds]
+  detailed_route -verbose 0 -output_drc $markers
+  puts "eco_route: detailed route took [expr {[clock seconds] - $started}] s"
 }
+
+# Count the router's markers left by the last route
+set count 0
+if {[file exists $markers]} {
+  set stream [open $markers]
+  set count [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+}
+puts "eco_route: $count router markers left"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -430,6 +430,14 @@ def trace(args):
     # Find the clock of every scan flop
     flops = design.scan_flops()
     clock = {name: design.clock_of(scope, instance) for name, scope, instance in flops}
+
+    # Spare flops have their clock tied and belong to no chain
+    spares = [name for name, _, _ in flops if clock[name].startswith("none (const")]
+    if spares:
+        print(f"scan_chains: {len(spares)} scan flops with a tied clock (spares) left out, for example "
+              + ", ".join(map(display, spares[:2])), flush=True)
+        flops = [flop for flop in flops if flop[0] not in spares]
+        clock = {name: source for name, source in clock.items() if name not in spares}
     clocks = [port for port in top.ports if any(value == port for value in clock.values())]
     per_clock = Counter(clock.values())
     print(f"scan_chains: {len(flops)} scan flops, " + ", ".join(f"{count} on {name}" for name, count in sorted(per_clock.items())), flush=True)
