@@ -16,10 +16,67 @@ SIGNOFF PASS counts. Run sign_05 (one `make -j4 signoff release
 SIGNOFF_CORES=4` on a clean clone of commit `0ddfda9`, 4 h 27 min, exit
 status 0, `runs/sign_05.rst`) built both levels from committed files and
 reads SIGNOFF PASS at both levels, in sign-off and in release, with every
-own check passing, the strict antenna reading (`make antenna-strict`)
-among them. These layouts are release 3.0; the design is signed off at
-commit `0ddfda9`. Later commits hold only run records, documents, an
-empty `signoff/pending` and a `.gitignore` line.
+own check passing. These layouts are release 3.0, and release 3.0 is the
+signed-off design. `make signoff` still rebuilds it from the committed
+sources.
+
+Release 3.1 is a functional ECO on release 3.0's routed top (review row
+T5), with spare cells and hand-off corrections. Its patch, ECO scripts and
+sign-off configuration are in place, and a development run of the ECO
+(feco_01) passes every sign-off check that has been run on it, but the
+clean one-command signing run of release 3.1 and its `--release` runs have
+not been made. Release 3.1 is therefore not released and not signed off.
+
+## Release 3.1 (not released)
+
+The change a chip team makes after a release, with the released design
+left as it is:
+
+- `eco/release_3_1.patch` adds the counter-clear window (review row T5):
+  after a clear the top holds the partition's gate open for 40 core
+  cycles and gives `IRQ_STATUS` the lost flag through a core register that
+  reads 0 meanwhile. The bound is derived in `doc/interface.rst`, which
+  keeps release 3.0's behaviour, marked as such. The patched testbench's
+  `clear_window` run and `clear_gates` case fail on release 3.0's RTL and
+  pass on the patch.
+- `make top-feco` applies the patch to a copy of the sources, synthesizes
+  it, and edits release 3.0's final top database: 8 register inputs change
+  in function, 4 of them take one OR gate in front of their kept cone, 28
+  registers are added, 24 dead cells go, 90 spare cells and a diode at each
+  read input port are added, and start cells keep their places.
+- `signoff/iquique_cmp_eco.toml` includes the locked limits with a
+  `[frozen]` table on release 3.0's top database and the ECO's targets as
+  goals. The partition is not changed and keeps no spare cells in this
+  release.
+
+Development run feco_01 (`runs/feco_01.rst`), on a copy of sign_05's
+build, by `signoff run signoff/iquique_cmp_eco.toml` in parts:
+
+| item | feco_01 |
+|---|---|
+| frozen | PASS 7 of 7; cells_moved 0, cells_added 397, cells_removed 24, cells_resized 4, nets_rerouted 849 |
+| equiv, rtl, structure, crossings | PASS |
+| setup, hold (sign-off's RC) | +0.010 ns, +0.054 ns |
+| routing, electrical, clocks, sdc | PASS, 0 router violations |
+| power, IR | 98.4 mW, 0.32% |
+| bench, gatesim, coverage | PASS; lines 99.28%, branches 97.95% |
+| mutants | 28 of 30, 20 of 20 |
+| DRC, LVS | PASS |
+| goals (the ECO's targets) | PASS 12 of 12 |
+| own checks | flat timing +0.016/+0.040 ns, clock slew, trunk arrivals (35 ps), partition budget in four placements, gated 99.4%, scan flush of 20 chains, four-state, rate bound (worst 5 core edges), strict antenna, utilization, TopMetal2, partition GDS equal to release 3.0's, hand-off check: all pass |
+
+The sign-off ran in three parts (function, logic with timing and layout,
+decks), not as one run, and no `--release` run was made. feco_01's setup
+slack is under the ECO's 0.05 ns aim: its rounds stopped at their limit of
+three. A fourth round on its layout (feco_01m) reached +0.056 ns in
+sign-off's slack check with every other check of that part passing, so the
+ECO now allows five rounds and stops at the aim.
+
+The one command for release 3.1, from a clean clone, is
+
+    make -j4 signoff release eco-release eco-checks ECO_RUN=NAME SIGNOFF_CORES=4
+
+It has not been run yet.
 
 ## Release 3.0
 
@@ -127,44 +184,63 @@ rate level (`3c73412`), an adc reset clears the lost-count snapshot
 and the framer's gate opens on the first edge of a link reset (`3da5282`,
 review row T4). sign_02 includes all four.
 
-Closed in this round:
-- The one-command signing run (run sign_05): `make -j4 signoff release`
-  on a clean clone of `0ddfda9` ends with exit status 0, SIGNOFF PASS at
-  both levels in sign-off and release, and every own check passing.
-- The strict antenna reading (review row L11): both levels' ECOs put
-  `sg13g2_antennanp` diodes at every SRAM input and at the top's cells
-  that partition outputs drive (commit `0326b93`, 680 in each partition,
-  888 at the top). `make antenna-strict` finds no gate over 200 at any
-  metal at either level in sign_05 (sign_04: partition 2 over 220, top
-  12). The row has left `signoff/pending`, which is now empty.
-- The top's setup margin: +0.071 ns at sign-off in sign_05 (sign_04
-  +0.010 ns), after two ECO repair rounds that buffered 9 and 4 weak
-  drivers.
-- Earlier in this round: top setup at the slow corner with maximum RC
-  (review row L10, commit `10c29cb`), hand-off views in a clean build,
-  the partition's own `core_clk` skew (review row L9), the hand-off LEF's
-  L outline and the standalone hand-off SDCs (`6b0a617`), and the clock
-  regions report's look through small buffers.
-- Earlier rounds: partition electrical, domain skew, partition crossings,
-  clock-pin slew, setup on the long top returns at sign-off's RC, hold in
-  shift, the framer's root buffer, the flat checks at sign-off's RC, the
-  rate bound end to end, the lost count behind a closed gate, the reset
-  sweeps and review row T4 (runs top_12 to top_15, sign_01 and sign_02,
-  `doc/design_review.rst`).
+Closed in this round (release 3.1's work; figures from run feco_01 and
+from sign_05's layouts, as each says):
+- Review row T5, in the RTL patch of release 3.1 (`eco/release_3_1.patch`)
+  and the ECO'd top of feco_01. The fix's review found rows T6 and T7,
+  both written down in `doc/interface.rst` with no RTL change.
+- The functional ECO as a scripted stage (`make top-feco`) with its
+  sign-off configuration, spare cells (90, listed with their places in
+  `doc/integration_spares.inc`) and a diode at each read input port (171).
+- Hand-off (review rows H1 to H3 and L14): every latency, region, trunk,
+  pin and reference-arrival table of the notes and the trunk plan is
+  generated by `make doc-tables` from sign_05; a shift-mode Liberty at each
+  corner; antenna areas on every hand-off LEF pin; `make handoff-check`
+  holds them (61 of 61 on sign_05's views, and on feco_01's views); the
+  notch is a committed input.
+- Review row D1 states the partition grid as built (Metal1 rails under
+  TopMetal1 columns, Metal5 over the burst buffer), a deviation from the
+  plan, with sign_05's IR drop of 0.05%.
+- Earlier: the one-command signing run sign_05 (release 3.0), the strict
+  antenna reading (row L11), the top's setup margin, and the rounds before
+  (runs top_11 to top_17, sign_01 to sign_05, `doc/design_review.rst`).
 
 Open:
-- The top's ECO stops once no endpoint fails, not at its 0.05 ns setup
-  aim; sign_05 ends above the aim (+0.071 ns), sign_04 ended below it
-  (+0.010 ns).
-- Review row T5: after a counter clear, an idle partition's `status_lost`
-  stays high behind its closed gate until the gate next opens. The
-  behaviour is written down in `doc/interface.rst` and held by a test.
+- Release 3.1 is not released: the clean one-command run (`make -j4
+  signoff release eco-release eco-checks`) and the `--release` run of
+  `signoff/iquique_cmp_eco.toml` have not been made. feco_01 ran in a build
+  folder that earlier attempts had used, and its setup slack (+0.010 ns)
+  is under the 0.05 ns aim; the ECO now allows five rounds (a fourth on
+  feco_01's layout gave +0.056 ns).
+- Review rows L12 and L13 (`signoff/pending`, `make top-port-budget`
+  fails on sign_05): the partition's SDC keeps the old port budget until
+  its next layout, so that `make signoff` still rebuilds release 3.0, and
+  eight `core_clk` port groups of `u_partition3` take more than the top's
+  3.3 ns share; the paths pass flat (+0.081 ns in sign_05).
+- Release 3.0's own ECO stops once no endpoint fails, not at its aim
+  (sign_05 ends at +0.071 ns, above it).
+- The hand-off LEF states no partial metal area, no view times a change of
+  `scan_en` or `test_mode` (both are held constant in both modes), the
+  hand-off netlist leaves out the diode and fill cells, and the outline
+  and region tables of `doc/floorplan_top.rst` are still typed by hand
+  (top_11's, within 0.03 um of sign_05's).
+- The strict antenna reading of feco_01's top finds 2 gates between 200
+  and 220 (none over 220, the bar), where sign_05 had none over 200; they
+  have not been looked up.
+- The clear window's testbench cannot see C0 or `status_lost` at the
+  ports: it bounds the loss report within two `hclk` periods, so a window
+  of 41 to 44 cycles would also pass. The spare cells' `dont_touch` is set
+  after the ECO's route, since the route rebuilds unrouted nets.
 - Mutant survivors. Of those left by sign_01 and sign_02, the lost run's
   `clear_gates` case (commit `0fd33b1`, after the release) catches top 22
   and 26 and control mutant 90, and the gating run's `busy_sweep` case
   (commit `1ff5ff2`) catches partition 14. The release runs of sign_04
   give partition 28 of 30 and 19 of 20, top 28 of 30 and 20 of 20, and
-  so do those of sign_05. The written reasons were
+  so do those of sign_05. On release 3.1's patched RTL the top reads 28 of
+  30 and 20 of 20 (feco_01), with the same survivors 9 and 12; the clear
+  window hides gate closure at the specified clocks, so mutants 22, 27 and
+  90 are now caught by the `clear_window` run's case with `adc_clk` slowed.
+  The written reasons were
   checked against the RTL and the specification of `1ff5ff2`, by reading
   the logic of each mutant through to the level's outputs, and no proof
   tool was run on them. The reason for partition 14 held only in part.
@@ -270,8 +346,14 @@ the SPEF of sign-off's RC corner and a Liberty written from it.
 | `make rate-bound`, `make rate-bound-bad-input` | every bench run with the rate-bound check bound into the RTL; and the check seen failing at a bound of 4 |
 | `make partition-views` | partition to GDS, its ECO and its views (LEF, a Liberty a corner, GDS) |
 | `make top-eco` | top to GDS on the partition's views, and its ECO |
-| `make handoff` | the hand-off views of both levels |
-| `make handoff-check`, `make handoff-check-bad-input` | every hand-off view there and not empty, the top's LEF outline, each SDC standalone and read on its netlist with nothing unmatched; and the check seen failing |
+| `make handoff` | the hand-off views of both levels (`make handoff-views` writes them from the routed databases as they stand) |
+| `make handoff-check`, `make handoff-check-bad-input` | every hand-off view there and not empty, the top's LEF outline, the shift Liberty's arcs at every scan port, the antenna areas on every LEF pin, each SDC standalone and read on its netlist with nothing unmatched; and the check seen failing |
+| `make doc-tables DOC_RUN=NAME` | every generated table of the documents (pins, trunks, clock regions and latency, reference arrivals) from one run's layouts and views |
+| `make top-port-budget`, `make top-port-budget-bad-input` | each partition port group's top side and partition side against the specification's budgets, flat at sign-off's RC in all four placements; and the check seen failing |
+| `make top-bad-notch` | the outline and the floorplan check seen failing on a notch that the partitions do not fit under |
+| `make eco-sources`, `make top-feco-synth`, `make top-feco` | release 3.1: the patched copy of the sources, its synthesis, and the functional ECO on release 3.0's routed top (`ECO_RUN=NAME` names the spare table) |
+| `make eco-signoff`, `make eco-release` | sign-off and the release bars of the ECO'd top (`signoff/iquique_cmp_eco.toml`) |
+| `make eco-checks`, `make eco-handoff`, `make eco-doc-tables DOC_RUN=NAME` | the own checks, hand-off views and document tables of release 3.1 |
 | `make partition-pads-image` | the partition ECO's `core_clk` pads drawn over the die |
 | `make clock-regions CLOCK_REGIONS_RUN=NAME`, `make clock-regions-bad-input` | latency of every clock region at the slow corner with maximum RC and the fast corner with minimum RC; and the script seen failing |
 | `make checks`, `make checks-bad-input` | flat timing at sign-off's RC, clock tree, partition budgets, clock slew at every tree pin, TopMetal2 spacing, utilization; and each seen failing |
