@@ -491,7 +491,7 @@ closed                                         reset (see `Partition configurati
 Counter clear while a lost-count request is    0x040 reads 0 from the clear on. The answers to requests sent before
 in flight                                      the clear are dropped, so it stays 0 until a count taken after the
                                                clear arrives.
-Counter clear to an idle partition whose      0x040 reads 0. The gate stays open for the 40-cycle clear window,
+Counter clear to an idle partition whose       0x040 reads 0. The gate stays open for the 40-cycle clear window,
 gate may close                                 ``status_lost`` falls by C0+35, and no ``IRQ_STATUS`` bit is set
                                                unless a sample is lost after the clear, with or without an
                                                ``hresetn`` (see `Counter clear and the lost flag`_). In release

@@ -49,8 +49,9 @@ left as it is:
   goals. The partition is not changed and keeps no spare cells in this
   release.
 
-Development run feco_01 (`runs/feco_01.rst`), on a copy of sign_05's
-build, by `signoff run signoff/iquique_cmp_eco.toml` in parts:
+Development run feco_01 (`runs/feco_01.rst`, the scripts of commit
+`df4976d`), on a copy of sign_05's build, by `signoff run
+signoff/iquique_cmp_eco.toml` in parts:
 
 | item | feco_01 |
 |---|---|
@@ -308,7 +309,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of commit `de3db77` it passed in 33 minutes, with an
+On a clean clone of commit `df4976d` it passed in 32 minutes, with an
 environment of `PATH` and an empty `HOME` alone. It runs the
 model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
