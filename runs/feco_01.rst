@@ -161,9 +161,12 @@ hand with its settings, all pass:
 - four-state, TopMetal2 spacing, utilization, and the hand-off check on
   release 3.1's views;
 - the strict antenna reading: no gate over 220 at either level, but 2 of
-  the top's between 200 and 220, where sign_05 had none over 200; the
-  ECO's new long nets are the likely cause, and the gates have not been
-  looked up yet;
+  the top's at 200.7, side by side at (432, 1064) um in the column, where
+  sign_05 had none over 200. They are inputs of the new register
+  ``u_clear_window.g_partition[3].count[5]``, which sits among its clock
+  leaf's sinks in the column at the end of long new nets (``net8180`` on D,
+  ``net8223`` on the scan input); the kit's rules and the ECO's antenna
+  repair pass them;
 - 148 top connections over 2 mm, worst slack +0.254 ns at maximum RC.
 
 The first clock-tree and clock-region runs stopped on the spare flops,

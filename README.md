@@ -225,9 +225,10 @@ Open:
   hand-off netlist leaves out the diode and fill cells, and the outline
   and region tables of `doc/floorplan_top.rst` are still typed by hand
   (top_11's, within 0.03 um of sign_05's).
-- The strict antenna reading of feco_01's top finds 2 gates between 200
-  and 220 (none over 220, the bar), where sign_05 had none over 200; they
-  have not been looked up.
+- The strict antenna reading of feco_01's top finds 2 gates at 200.7
+  (none over 220, the bar), where sign_05 had none over 200: inputs of the
+  new register `u_clear_window.g_partition[3].count[5]`, placed among its
+  clock leaf's sinks at the end of long new nets.
 - The clear window's testbench cannot see C0 or `status_lost` at the
   ports: it bounds the loss report within two `hclk` periods, so a window
   of 41 to 44 cycles would also pass. The spare cells' `dont_touch` is set
