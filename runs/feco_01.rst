@@ -186,15 +186,15 @@ that layout: ``--only logic,timing,layout,project,gatesim`` passed every
 check but ``goals`` (the bench figures again) and ``record`` (a scratch
 name). Setup +0.056 ns, hold +0.055 ns, cells_moved 0, cells_added 398,
 cells_removed 24, cells_resized 5, nets_rerouted 890, 98.4 mW, IR 0.32%,
-0 router violations. Its LVS passed; its DRC had not ended when this
-record was written.
+0 router violations. Its DRC and LVS pass (``--only decks``).
 
 What was not run
 ----------------
 
 The clean one-command run of release 3.1, a ``--release`` run of the ECO's
-configuration, the partition's release run (its layout is release 3.0's
-and unchanged), and the ECO's own checks as the single ``make eco-checks``
-target (each of its parts was run by hand with the same settings; the rate
-bound ran from the bench part's folder: 12 runs pass, worst 5 core edges).
+configuration, and the partition's release run (its layout is release
+3.0's and unchanged). The own checks ran first by hand and then as the one
+target, ``make -o top-feco -o eco-handoff eco-checks`` (the ECO and the
+views already built), which ended with ``eco-checks: exit status 0``; its
+rate bound: 12 runs pass, worst 5 core edges.
 

@@ -70,8 +70,9 @@ The sign-off ran in three parts (function, logic with timing and layout,
 decks), not as one run, and no `--release` run was made. feco_01's setup
 slack is under the ECO's 0.05 ns aim: its rounds stopped at their limit of
 three. A fourth round on its layout (feco_01m) reached +0.056 ns in
-sign-off's slack check with every other check of that part passing, so the
-ECO now allows five rounds and stops at the aim.
+sign-off's slack check, with every other logic, timing and layout check and
+DRC and LVS passing, so the ECO now allows five rounds and stops at the
+aim.
 
 The one command for release 3.1, from a clean clone, is
 
