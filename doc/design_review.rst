@@ -98,7 +98,9 @@ in ``runs/``, not here.
      - serious
      - The second synchronizer stage is compared straight into the level
        register, which drives the partition input registers in one hop. The
-       worst case is 6 core edges.
+       worst case is 6 core edges. Since release 4.0 the compares are
+       registered one edge ahead for both values that the stage can take
+       (row L18), with the same edge count.
      - the rate-bound check of the top-level testbench, which counts core
        edges from each crossing to every requantizer's level register in
        every run (write and read crossings in the levels and backpressure

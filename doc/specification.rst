@@ -359,9 +359,21 @@ partition registers sit behind the partition's regional gate, which a level
 change holds open for those two edges (see `Clock gating`_).
 
 The crossing is the event that moves ``occ`` past a threshold, a framer write
-at core edge ``w`` or an uplink read at link edge ``t0``. ``occ`` is not
-registered. The comparison goes straight into the level register. The worst
-case is a read crossing:
+at core edge ``w`` or an uplink read at link edge ``t0``. The level register
+and its copies load the result of the crossing on the next core edge, as if
+``occ`` went straight into them. The threshold compares themselves are
+registered one edge earlier, from the values that the pointers and
+thresholds take at that edge: the write pointer's next value (which the
+framer gate's enable decides), ``RATE_UP`` and ``RATE_DOWN`` as the bridge
+writes them, and both values that the second synchronizer stage can take,
+its present value and the next Gray code (or zero while the output buffer's
+write-side reset is low). ``link_clk`` is slower than ``core_clk`` and its
+pointer steps once per link edge, so the stage never takes another value;
+the rate check asserts that in every run. On the edge itself only a 2-way
+choice between the two compare sets remains, made by comparing the stage
+with the registered next Gray code, and the level copies across the north
+strip load a shallow function of registered compares. The worst case is a
+read crossing:
 
 =============================  =================================================
 core edge                      what is registered

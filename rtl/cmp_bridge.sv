@@ -14,8 +14,11 @@ module cmp_bridge (
   output logic [3:0]  gate_auto,
   output logic        level_force,
   output logic [1:0]  level_value,
-  output logic [29:0] rate_up,
-  output logic [29:0] rate_down,
+  output logic        rate_up_write,
+  output logic        rate_down_write,
+  output logic [29:0] rate_wdata,
+  input  logic [29:0] rate_up,
+  input  logic [29:0] rate_down,
   output logic        restart_write,
   input  logic [1:0]  level,
   input  logic [10:0] occupancy,
@@ -110,21 +113,11 @@ module cmp_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rate_up <= {10'd768, 10'd512, 10'd256};
-    end else if (write_strobe && index == RATE_UP_INDEX) begin
-      rate_up <= access_wdata[29:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rate_down <= {10'd704, 10'd448, 10'd192};
-    end else if (write_strobe && index == RATE_DOWN_INDEX) begin
-      rate_down <= access_wdata[29:0];
-    end
-  end
+  // The rate thresholds live in the rate monitor, whose compares are
+  // registered one edge ahead and so need each write before it lands
+  assign rate_up_write = write_strobe && index == RATE_UP_INDEX;
+  assign rate_down_write = write_strobe && index == RATE_DOWN_INDEX;
+  assign rate_wdata = access_wdata[29:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -17,6 +17,7 @@ module cmp_clock_control (
   input  logic       framer_busy,
   output logic [3:0] partition_enable,
   output logic       framer_enable,
+  output logic       framer_pass,
   output logic [3:0] partition_clk,
   output logic       framer_clk
 );
@@ -50,6 +51,18 @@ module cmp_clock_control (
     end else begin
       partition_enable <= partition_open;
       framer_enable <= framer_open;
+    end
+  end
+
+  // A copy of the framer's enable register for the rate monitor, which
+  // needs to know whether the write pointer's clock passes the next edge.
+  // The copy keeps the enable register's one load rule, and the keep stops
+  // synthesis from merging the two.
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      framer_pass <= 1'b1;
+    end else begin
+      framer_pass <= framer_open;
     end
   end
 

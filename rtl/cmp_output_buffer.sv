@@ -6,9 +6,11 @@ module cmp_output_buffer (
   input  logic        write_reset_n,
   input  logic        count_reset_n,
   input  logic        write_valid,
+  input  logic        write_pass,
   input  logic [31:0] write_data,
   output logic        write_room,
   output logic [10:0] write_pointer,
+  output logic [10:0] write_pointer_ahead,
   output logic [10:0] read_pointer_synced,
   output logic [31:0] words_written,
   input  logic        link_clk,
@@ -43,6 +45,20 @@ module cmp_output_buffer (
     end else if (write_valid) begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // The value that the write pointer holds after the next core_clk edge,
+  // for the rate monitor's registered compares. write_pass says whether
+  // the framer's gate passes that edge.
+  always_comb begin
+    write_pointer_ahead = write_pointer;
+    if (write_pass) begin
+      if (!write_reset_n) begin
+        write_pointer_ahead = 11'd0;
+      end else if (write_valid) begin
+        write_pointer_ahead = write_pointer_next;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module cmp_rate_check (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pin_rst_n,
+  input  logic        sync_reset_n,
   input  logic [10:0] write_pointer,
   input  logic [10:0] read_pointer_gray,
   input  logic [1:0]  level,
@@ -82,6 +83,34 @@ module cmp_rate_check (
           assert (!fall_seen[k] || partition_level[p] < 2'(k + 1))
             else $error("partition %0d rate_level not below %0d one edge after a falling crossing", p, k + 1);
         end
+      end
+    end
+  end
+
+  // The rate monitor compares both values that the synchronized read
+  // pointer can take at the next edge: its present value and the next Gray
+  // code, or zero when its reset is low. Check that it never takes another,
+  // which would need two link_clk edges inside one core_clk cycle.
+  logic [10:0] gray_before;
+  logic [10:0] gray_after_step;
+  logic        sync_reset_before_n;
+  logic        pointer_seen;
+
+  always_ff @(posedge clk) begin
+    gray_before <= read_pointer_gray;
+    gray_after_step <= (read_pointer + 11'd1) ^ ((read_pointer + 11'd1) >> 1);
+    sync_reset_before_n <= sync_reset_n;
+    pointer_seen <= pin_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_rst_n && pointer_seen) begin
+      if (!sync_reset_before_n) begin
+        assert (read_pointer_gray == 11'd0)
+          else $error("synchronized read pointer %h not cleared by its reset", read_pointer_gray);
+      end else begin
+        assert (read_pointer_gray == gray_before || read_pointer_gray == gray_after_step)
+          else $error("synchronized read pointer moved from %h to %h in one core edge", gray_before, read_pointer_gray);
       end
     end
   end

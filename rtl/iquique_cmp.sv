@@ -55,6 +55,7 @@ module iquique_cmp (
   logic       restart_write;
   logic [3:0] partition_enable;
   logic       framer_enable;
+  logic       framer_pass;
 
   cmp_reset_control u_reset_control (
     .core_clk               (core_clk),
@@ -114,6 +115,7 @@ module iquique_cmp (
     .framer_busy      (framer_busy),
     .partition_enable (partition_enable),
     .framer_enable    (framer_enable),
+    .framer_pass      (framer_pass),
     .partition_clk    (partition_clk),
     .framer_clk       (framer_clk)
   );
@@ -345,6 +347,7 @@ module iquique_cmp (
 
   // Output buffer and uplink
   logic [10:0] write_pointer;
+  logic [10:0] write_pointer_ahead;
   logic [10:0] read_pointer_synced;
   logic [31:0] words_written;
   logic        read_request;
@@ -357,9 +360,11 @@ module iquique_cmp (
     .write_reset_n       (write_reset_n),
     .count_reset_n       (core_reset_n),
     .write_valid         (write_valid),
+    .write_pass          (framer_pass),
     .write_data          (write_data),
     .write_room          (write_room),
     .write_pointer       (write_pointer),
+    .write_pointer_ahead (write_pointer_ahead),
     .read_pointer_synced (read_pointer_synced),
     .words_written       (words_written),
     .link_clk            (link_clk),
@@ -382,31 +387,40 @@ module iquique_cmp (
   // Rate monitor
   logic [29:0] rate_up;
   logic [29:0] rate_down;
+  logic        rate_up_write;
+  logic        rate_down_write;
+  logic [29:0] rate_wdata;
   logic        level_force;
   logic [1:0]  level_value;
   logic [10:0] occupancy;
   logic        level_max;
 
   cmp_rate_monitor u_rate_monitor (
-    .clk               (core_clk),
-    .rst_n             (core_reset_n),
-    .write_pointer     (write_pointer),
-    .read_pointer_gray (read_pointer_synced),
-    .rate_up           (rate_up),
-    .rate_down         (rate_down),
-    .level_force       (level_force),
-    .level_value       (level_value),
-    .occupancy         (occupancy),
-    .level             (rate_level),
-    .level_next        (level_next),
-    .level_max         (level_max),
-    .level_moving      (level_moving)
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .sync_reset_n        (write_reset_n),
+    .write_pointer       (write_pointer),
+    .write_pointer_ahead (write_pointer_ahead),
+    .read_pointer_gray   (read_pointer_synced),
+    .rate_up_write       (rate_up_write),
+    .rate_down_write     (rate_down_write),
+    .rate_wdata          (rate_wdata),
+    .rate_up             (rate_up),
+    .rate_down           (rate_down),
+    .level_force         (level_force),
+    .level_value         (level_value),
+    .occupancy           (occupancy),
+    .level               (rate_level),
+    .level_next          (level_next),
+    .level_max           (level_max),
+    .level_moving        (level_moving)
   );
 
   cmp_rate_check u_rate_check (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .pin_rst_n         (core_rst_n),
+    .sync_reset_n      (write_reset_n),
     .write_pointer     (write_pointer),
     .read_pointer_gray (read_pointer_synced),
     .level             (rate_level),
@@ -471,6 +485,9 @@ module iquique_cmp (
     .gate_auto        (gate_auto),
     .level_force      (level_force),
     .level_value      (level_value),
+    .rate_up_write    (rate_up_write),
+    .rate_down_write  (rate_down_write),
+    .rate_wdata       (rate_wdata),
     .rate_up          (rate_up),
     .rate_down        (rate_down),
     .restart_write    (restart_write),

@@ -106,10 +106,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to 
 set_false_path -hold -from [get_clocks hclk] -to [crossing_pins {u_bridge.u_request_sync.first_stage*/D}]
 
 # Bridge request fields, held by hclk while the request is high. The write
-# flag's register takes the name of the port it drives, cfg_write.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [crossing_pins {u_bridge.access_*/D u_bridge.cfg_write*/D}]
+# flag's register takes the name of the port it drives, cfg_write, and the
+# write data's low 30 bits that of rate_wdata, the rate monitor's port.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [crossing_pins {u_bridge.access_*/D u_bridge.cfg_write*/D u_bridge.rate_wdata*/D}]
 # Bridge request fields: no hold check across asynchronous clocks
-set_false_path -hold -from [get_clocks hclk] -to [crossing_pins {u_bridge.access_*/D u_bridge.cfg_write*/D}]
+set_false_path -hold -from [get_clocks hclk] -to [crossing_pins {u_bridge.access_*/D u_bridge.cfg_write*/D u_bridge.rate_wdata*/D}]
 
 # Bridge acknowledge and core-ready flag, core to hclk
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [crossing_pins {u_ahb_slave.u_acknowledge_sync.first_stage*/D u_ahb_slave.u_core_ready_sync.first_stage*/D}]
