@@ -1,5 +1,10 @@
 // Partition port-stage check
 
+// Names in the bind statements below refer to signals inside the RTL. With
+// no implicit nets, a name that the RTL no longer has stops the build,
+// instead of binding an undriven net that the check would read as a value.
+`default_nettype none
+
 module cmp_port_stage_check
   import cmp_port_pkg::*;
 (
@@ -370,3 +375,5 @@ module cmp_port_stage_check
   final report();
 
 endmodule
+
+`default_nettype wire

@@ -1,5 +1,10 @@
 // Rate-level bound check
 
+// Names in the bind statements below refer to signals inside the RTL. With
+// no implicit nets, a name that the RTL no longer has stops the build,
+// instead of binding an undriven net that the check would read as a value.
+`default_nettype none
+
 module cmp_rate_bound_check
   import cmp_rate_pkg::*;
 (
@@ -280,3 +285,5 @@ module cmp_rate_bound_check
   end
 
 endmodule
+
+`default_nettype wire
