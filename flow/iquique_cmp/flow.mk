@@ -42,7 +42,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/place \
 	  --inputs $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/iquique_cmp/clock_root.tcl flow/iquique_cmp/global_place_done.tcl \
-	    flow/iquique_cmp/port_place.tcl flow/iquique_cmp/scan_tree.tcl flow/iquique_cmp/scan_stitch.tcl \
+	    flow/iquique_cmp/port_place.tcl flow/common/tie_place.tcl flow/iquique_cmp/scan_tree.tcl flow/iquique_cmp/scan_stitch.tcl \
 	    flow/iquique_cmp/spares.tcl flow/common/spares.tcl flow/iquique_cmp/repair_place.tcl flow/common/repair_setup.tcl \
 	  --facts $(TOP_FACTS) \
 	  -- $(TOP_ORFS) do-place

@@ -122,17 +122,22 @@ foreach index [lsort -integer [dict keys $port_cells]] {
   odb::dbBox_create $region $x0 $box_y0 $x1 $box_y1
   set group [odb::dbGroup_create $region port_group_$index]
 
-  # Spread the cells over the box's rows in the order of their targets, so
-  # that the legalizer finds room next to each one
+  # Spread the cells evenly over the box in the order of their targets, and
+  # over its rows in turn, so that each keeps its place relative to the
+  # others. Placed at their targets, they stood in the middle third of each
+  # box, and the router overflowed by a track above u_partition2's module
+  # (top_18).
   set centre [expr {($x0 + $x1) / 2}]
   set order [lsort -real -index 1 [lmap inst $cells {
     list $inst [expr {[dict exists $target [$inst getName]] ? [dict get $target [$inst getName]] : $centre}]
   }]]
   set count 0
+  set cell_count [llength $order]
   foreach entry $order {
-    lassign $entry inst x
+    lassign $entry inst
     $group addInst $inst
     set width [[$inst getMaster] getWidth]
+    set x [expr {$x0 + ($count + 0.5) * ($x1 - $x0) / double($cell_count)}]
     set x [expr {min(max(round($x) - $width / 2, $x0), $x1 - $width) / $site_dbu * $site_dbu}]
     set y [lindex $rows [expr {$count % [llength $rows]}]]
     $inst setLocation $x $y
