@@ -4,6 +4,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
+# Estimate clock wires as Metal5 again, as the trunk script does. The tree
+# builder needed the platform's clock wire to size its leaves, but with it
+# the strip's long branches read 0.6 to 0.85 ns slower than with Metal5, so
+# the port modules above u_partition3 were balanced to 4.34 ns and stood at
+# 3.5 ns once routed; their paths from the column then missed setup by
+# 0.42 ns at global route (top_18, top_19).
+set_wire_rc -clock -layer Metal5
+
+# The tree builder has added nets since the trunk script ran, so the first
+# estimate of this step covers every net
+unset -nocomplain ::parasitics_full
+
 # Read the partition's mean register arrival behind its clock pins
 set latency_file [file join $::env(PARTITION_DIR) cmp_partition_slow_latency.txt]
 if {![file exists $latency_file]} {
@@ -67,7 +79,7 @@ proc delay_to {input sinks target} {
   set y [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set cells 0
   for {set round 0} {$round < 30} {incr round} {
-    estimate_parasitics -placement
+    update_clock_parasitics
     set mean [mean_arrival $sinks]
     if {$mean >= $target - 0.03} break
     if {![pad_input $input [expr {$target - $mean}] $x $y [lindex $sinks 0 0]]} break
@@ -194,6 +206,7 @@ foreach entry $sparse {
 }
 set ::trunk_step $saved_step
 puts "clock_balance: [llength $sparse] sparse leaves split into $split_count leaf buffers"
+update_clock_parasitics
 
 # Bring the reset stages' branches to one arrival again with the clock
 # wire that the tree was built with, since the trunk script balanced them
@@ -218,7 +231,7 @@ foreach taps $::cluster_taps {
 # Balance every point that the trunk script left: first the leaves and the
 # gated groups below it against its latest group, then all points of a
 # clock to one arrival
-estimate_parasitics -placement
+update_clock_parasitics
 set point_state [dict create]
 foreach point $::balance_points {
   lassign $point clock_name inst pin_name

@@ -43,7 +43,33 @@ proc add_stage {master from x y} {
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus PLACED
   lappend ::trunk_nets [$net getName]
+  lappend ::parasitics_dirty $from $net
   return $net
+}
+
+# Estimate again the wires of the nets that add_stage changed, or every
+# net on the first call of a session's step. A full estimate and the timing
+# update after it took about 4 s on the top, and the balance runs it for
+# every pad cell, which made the clock-tree stage an hour long (top_18). A
+# net's own estimate is exact for that net, and the netlist edits have
+# already told the timer which delays to compute again.
+set ::parasitics_dirty {}
+proc update_clock_parasitics {} {
+  if {![info exists ::parasitics_full]} {
+    estimate_parasitics -placement
+    set ::parasitics_full 1
+    set ::parasitics_dirty {}
+    return
+  }
+  foreach net [lsort -unique $::parasitics_dirty] {
+    set name [string map {\\ {}} [$net getName]]
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "clock_trunk: the timer has no net $name to estimate"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  set ::parasitics_dirty {}
 }
 
 # Lay a buffered branch from a net to one sink pin through waypoints in um,
@@ -135,7 +161,7 @@ proc pad_input {input gap x y probe} {
   $input disconnect
   set padded [add_stage [[ord::get_db] findMaster $choice] $net $x $y]
   $input connect $padded
-  estimate_parasitics -placement
+  update_clock_parasitics
   dict set ::pad_delay $choice [expr {[pin_arrival $probe] - $before}]
   return 1
 }
@@ -144,7 +170,7 @@ proc pad_input {input gap x y probe} {
 # the given spread
 proc balance_branches {branches spread} {
   for {set round 0} {$round < 100} {incr round} {
-    estimate_parasitics -placement
+    update_clock_parasitics
     set arrivals [lmap branch $branches { pin_arrival [lindex $branch 1] }]
     set latest [tcl::mathfunc::max {*}$arrivals]
     set earliest [tcl::mathfunc::min {*}$arrivals]
