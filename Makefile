@@ -273,7 +273,7 @@ signoff-checks: handoff
 	$(MAKE) -k scan-flush-partition scan-flush-top scan-flush-bad-input checks checks-bad-input fourstate \
 	  fourstate-bad-input rate-bound rate-bound-bad-input port-stages port-stages-bad-input handoff-check handoff-check-bad-input \
 	  clock-regions clock-regions-bad-input top-long-nets \
-	  antenna-strict antenna-strict-bad-input
+	  antenna-strict antenna-strict-bad-input top-port-budget top-port-budget-bad-input
 
 # Release bars on the same layouts: make -j4 signoff release. A release
 # run compares its figures with runs/signoff.csv and may not write it, so
