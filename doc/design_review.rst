@@ -745,15 +745,21 @@ in ``runs/``, not here.
        21), and the stage stops (``GRT-0232``). The first global route had
        no overflow.
      - serious
-     - open. The port modules' boxes were widened (at most 30% full,
-       from 45%), which moved the overflow but did not clear it. Planned:
-       take the threshold compare out of the copies' cycle by computing it
-       one edge early from the write pointer's next value and the read
-       pointer's first synchronizer stage, so that the level copies load
-       a shallow function of registered compares and the rate bound keeps
-       its edge count; and spread the port cells evenly over their box
-       instead of packing them at their pins' x.
-     - run top_18 (``runs/top_18.rst``)
+     - fixed in the sources. Three causes were found and fixed (run
+       top_19): the level copies' logic is now a 2-way choice between
+       compares registered one edge ahead (the rate monitor compares both
+       values that the read pointer's second synchronizer stage can take,
+       and the rate check asserts that it takes no other; rate bound still
+       worst 5 of 6 edges); the clock balance estimated the strip's long
+       branches with the platform's clock wire, which left the port modules
+       0.6 to 0.85 ns early once routed, and now uses Metal5's as the trunk
+       script does; and 1,175 tie cells stood over 50 um from their loads,
+       40 of them piled in the south strip where the first global route
+       overflowed, and are now moved beside their loads. On release 3.1's
+       partition views the top then routes globally with no overflow
+       (Metal3 30.6%, Metal5 17.1%), no setup repair and setup +0.30 ns,
+       level_copy[0] +0.45 ns at global-route parasitics.
+     - runs top_18 and top_19 (``runs/top_18.rst``, ``runs/top_19.rst``)
 
 The coder lane's forwarding (same context on consecutive bins) and the fixed
 levels are not review findings. They are checked by the same_context
