@@ -39,4 +39,4 @@ pdn_02,cmp_partition,eco (Metal5 grid),0.147,0.000,n/a,0,0,n/a,n/a,cf1987a
 spares_01,cmp_partition,signoff without function and project groups,0.686,0.000,0.050,0,0,475171,0.590,0d59370
 spares_02,iquique_cmp,global route (from sign_06's floorplan),0.320,n/a,0.050,n/a,n/a,n/a,n/a,0d59370
 top_18c,iquique_cmp,global route (port modules; stops on overflow),-0.416,-0.800,0.100,1,n/a,n/a,n/a,c876d0f
-top_19c,iquique_cmp,global route (registered rate compares; ties beside loads; Metal5 clock balance),0.300,n/a,0.230,0,n/a,n/a,n/a,c6537e1
+top_19c,iquique_cmp,global route (registered rate compares; ties beside loads; Metal5 clock balance),0.300,n/a,0.230,0,n/a,n/a,n/a,418f42c

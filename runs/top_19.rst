@@ -17,7 +17,7 @@ top_19b      tie cells moved beside their loads (``tie_place.tcl``); clock wires
              estimated as Metal5 in the balance; thresholds moved into the rate   2,044,281 um; hold -2.27 ns at
              monitor (commit ``c6537e1``)                                        ``u_bridge.rate_wdata[0]``, stopped
 top_19c      the bridge's write data register listed under its new name in both  global route done, no overflow, no
-             SDCs (``c6537e1``)                                                   setup repair; setup +0.30 ns,
+             SDCs (``418f42c``)                                                   setup repair; setup +0.30 ns,
                                                                                  level_copy[0] +0.45 ns
 ===========  ==================================================================  ========================================
 
