@@ -78,16 +78,23 @@ sources):
 - The cause of release 3.1's earlier `link_clk` and `hclk` arrivals
   (review row L15), and the hand-off corrections below.
 
-Development runs of the top on release 3.1's partition views (run top_18,
-`runs/top_18.rst`, picture `runs/top_18_strip.png`): the placed top passes
-every floorplan check (36 of 36, the port modules above their partitions),
-the port modules' gated registers balance to the clock's target, and the
-first global route has no overflow. After the repair at global route,
-setup is -0.416 ns at `g_port[3].u_port.level_copy[0]` and the
-incremental route overflows by one track in three gcells above
-`u_partition2`, so the stage stops (review row L18, open). The top has not
-been routed on these sources, and `make top-port-budget` has not been run
-on them.
+Development runs of the top on release 3.1's partition views: in run
+top_18 (`runs/top_18.rst`) the placed top passed every floorplan check
+(36 of 36, the port modules above their partitions), but global route
+stopped on setup (-0.416 ns at `g_port[3].u_port.level_copy[0]`) and a
+one-track overflow. Run top_19 (`runs/top_19.rst`, picture
+`runs/top_19_strip.png`) found three causes (review row L18): the level
+copies carried the rate monitor's whole next-level logic, which now
+chooses between threshold compares registered one edge ahead (rate bound
+still worst 5 of 6 core edges); the clock balance estimated the strip's
+long branches with the platform's clock wire and left the port modules
+0.6 to 0.85 ns early, and now uses Metal5's as the trunk script does; and
+1,175 tie cells stood over 50 um from their loads, now moved beside them.
+The top then routes globally with no overflow (Metal3 30.6%, Metal5 17.1%)
+and setup +0.30 ns, hold +0.23 ns at global-route parasitics, and the
+clock-tree stage takes under a minute (about an hour in top_18). The top
+has not been routed in detail on these sources in a development run;
+release 4.0's run (sign_07) is the first.
 
 ## Release 3.1
 
@@ -275,6 +282,9 @@ run):
 - The cause of release 3.1's 19 and 15 ps earlier `link_clk` and `hclk`
   arrivals: the ECO's port diodes made the incremental route redo both
   clock port nets on Metal3 (row L15, traced on sign_06's databases).
+- The top's global route on the port modules (review row L18, run top_19):
+  rate compares registered one edge ahead, the tie cells beside their
+  loads, the clock balance on Metal5's clock wire and in under a minute.
 - A scan enable tree at the top (`flow/iquique_cmp/scan_tree.tcl`; run
   top_18), and the hand-off's `scan_en` arcs, partial metal areas and
   generated port and north strip tables (rows H1 to H3).
@@ -282,17 +292,13 @@ run):
   before, as in the releases table and `runs/`.
 
 Open:
-- Release 4.0 is not built. The top on the port modules stops at global
-  route (review row L18, run top_18): after the repair, setup is -0.416 ns
-  at `g_port[3].u_port.level_copy[0]`, whose one-cycle path holds the rate
-  monitor's next-level logic and the wire to the farthest module, and the
-  incremental route overflows by one track in three gcells above
-  `u_partition2`. Rows L12 and L13 stay in `signoff/pending` until a top
-  built on these sources passes `make top-port-budget`. The partition has
-  not been built with all three of its changes (budgets, grid, spares)
-  together, and no top has been built on a new partition.
-- The clock-tree stage of the top now takes about an hour, most of it in
-  the balance step (3,570 s in top_18).
+- Release 4.0 is not signed off: its run (sign_07, from a clean clone of
+  `77d75fd`) was under way when this was written. Run top_19 fixed the
+  top's global route on release 3.1's partition views (review row L18);
+  no top on these sources has been routed in detail outside that run.
+- The partition's tie cells are not moved beside their loads as the top's
+  are: 288 of its SRAM tie cells stand over 50 um away, at most 303 um, in
+  release 4.0's placed partition.
 - The sign-off shift mode still holds `scan_en`, so no sign-off item
   times it. On release 3.1's layouts the top missed a free `scan_en` by
   23.45 ns (`runs/shift_scan_en.rst`); the new tree is shown only on a
