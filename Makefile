@@ -68,7 +68,8 @@ floorplan-check-partition: partition-ci
 	$(PARTITION_FLOORPLAN_CHECK) --config tests/cases/floorplan_wrong_utilization.mk --expect-fail "utilization setting"
 
 # Landing check
-ci: model-test bench coverage mutants fourstate fourstate-bad-input rate-bound rate-bound-bad-input partition-ci \
+ci: model-test bench coverage mutants fourstate fourstate-bad-input rate-bound rate-bound-bad-input \
+  rate-monitor-proof rate-monitor-proof-bad-input partition-ci \
   floorplan-check-partition spares-bad-input early-partition early-top antenna-strict-bad-input
 
 # Hand-off views of both levels: GDS, LEF with the antenna areas of its
@@ -273,7 +274,8 @@ signoff-checks: handoff
 	$(MAKE) -k scan-flush-partition scan-flush-top scan-flush-bad-input checks checks-bad-input fourstate \
 	  fourstate-bad-input rate-bound rate-bound-bad-input port-stages port-stages-bad-input handoff-check handoff-check-bad-input \
 	  clock-regions clock-regions-bad-input top-long-nets \
-	  antenna-strict antenna-strict-bad-input top-port-budget top-port-budget-bad-input
+	  antenna-strict antenna-strict-bad-input top-port-budget top-port-budget-bad-input \
+	  rate-monitor-proof rate-monitor-proof-bad-input
 
 # Release bars on the same layouts: make -j4 signoff release. A release
 # run compares its figures with runs/signoff.csv and may not write it, so

@@ -1015,6 +1015,17 @@ rate-bound-bad-input`` shows the check failing at a bound of 4, and failing
 on the margin at a bound of 5 in the ``backpressure_lane_sweep`` run, whose
 read crossings take 5 edges.
 
+The rate monitor's registered compares are also proved equal to the rule of
+`Rate monitor`_: ``make rate-monitor-proof`` runs a k-induction proof
+(SymbiYosys, smtbmc on z3, ``tb/formal/rate_monitor_proof.sby``) that the
+level register, its next value and the thresholds equal those of the rule
+computed straight from the pointers, on every cycle after reset, for any
+writes, gate passes, resets and thresholds, with the synchronized read
+pointer keeping its value or taking the next Gray code, or cleared by its
+reset. ``make rate-monitor-proof-bad-input`` lets the read pointer take any
+value and shows the proof failing with a counterexample. The bench's rate
+check (``cmp_rate_check``) asserts the read pointer's step in every run.
+
 The check reads these registers through probes that it binds into
 ``cmp_rate_monitor``, ``cmp_output_buffer``, ``cmp_requantizer`` and
 ``cmp_fill_level``. Sign-off's bench may not reach inside the design, so the

@@ -65,3 +65,26 @@ port-stages-bad-input: port-stages
 	$(PYTHON) tb/run_probed.py --check port_stages --bench $(RATE_BOUND_BENCH) --out $(PORT_STAGES_OUT)/bad_bounds \
 	  --built $(PORT_STAGES_OUT)/all --runs +test=config --extra +wait_bounds=4,6 \
 	  --expect-fail "access timing: top register"
+
+# The rate monitor's registered compares proved against the specification's
+# level rule by k-induction (tb/formal/rate_monitor_proof.sby), and the same
+# proof seen failing once the read pointer may jump. An undecided or
+# crashed run has no PASS status and fails the target.
+RATE_PROOF_OUT ?= build/formal
+.PHONY: rate-monitor-proof rate-monitor-proof-bad-input
+rate-monitor-proof:
+	rm -rf $(RATE_PROOF_OUT)/rate_monitor_proof_proof
+	mkdir -p $(RATE_PROOF_OUT)
+	cd tb/formal && sby -f rate_monitor_proof.sby --prefix $(abspath $(RATE_PROOF_OUT))/rate_monitor_proof proof
+	grep -q '^PASS 0' $(RATE_PROOF_OUT)/rate_monitor_proof_proof/status
+	grep -q 'successful proof by k-induction' $(RATE_PROOF_OUT)/rate_monitor_proof_proof/logfile.txt
+	@echo "rate-monitor-proof: PASS, proved by k-induction"
+
+rate-monitor-proof-bad-input:
+	rm -rf $(RATE_PROOF_OUT)/rate_monitor_proof_any_step
+	mkdir -p $(RATE_PROOF_OUT)
+	cd tb/formal && sby -f rate_monitor_proof.sby --prefix $(abspath $(RATE_PROOF_OUT))/rate_monitor_proof any_step; \
+	  status=$$?; test $$status -eq 2 || { echo "rate-monitor-proof-bad-input: FAIL, sby exit status $$status, expected 2"; exit 1; }
+	grep -q '^FAIL 2' $(RATE_PROOF_OUT)/rate_monitor_proof_any_step/status
+	grep -q 'failed assertion' $(RATE_PROOF_OUT)/rate_monitor_proof_any_step/logfile.txt
+	@echo "rate-monitor-proof-bad-input: failed as expected, a counterexample once the read pointer may jump"

@@ -447,6 +447,7 @@ the SPEF of sign-off's RC corner and a Liberty written from it.
 | `make cases` | regenerate `tests/cases/` from `model/gen_cases.py` |
 | `make model-test` | encode and decode round trip of the model |
 | `make rate-bound`, `make rate-bound-bad-input` | every bench run with the rate-bound check bound into the RTL, with the worst count and its margin; and the check seen failing at a bound of 4 and on its margin at a bound of 5 |
+| `make rate-monitor-proof`, `make rate-monitor-proof-bad-input` | the rate monitor's registered compares proved equal to the specification's level rule by k-induction (SymbiYosys, z3), and the proof seen failing once the read pointer may jump |
 | `make port-stages`, `make port-stages-bad-input` | every bench run with probes on the partition pins and the top's lane inputs: each lane word once, in order, unchanged and one port-stage edge late, each configuration answer two partition edges after its request; and the checks seen failing |
 | `make partition-views` | partition to GDS, its ECO and its views (LEF, a Liberty a corner, GDS) |
 | `make top-eco` | top to GDS on the partition's views, and its ECO |
