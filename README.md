@@ -396,13 +396,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of commit `3d53a83` it passed in 39 minutes, with an
-environment of `PATH` and an empty `HOME` alone (release 4.0's RTL and
-bench: all 12 bench runs at both levels, mutants partition 28 of 30 and 19
-of 20, top 28 of 30 and 20 of 20, the partition flow with its spare cells
-through the placed check). The later commits change the README, the
-documents, the run records, the pending list's reasons, one time limit of
-the bench's `lane_sweep` case and a picture target. It runs the
+On a clean clone of commit `a7f1b5e` it passed in 43 minutes, with an
+environment of `PATH` and an empty `HOME` alone (release 4.0's RTL with the
+registered rate compares: all 12 bench runs at both levels, the rate bound
+worst 5 of 6 core edges, the rate monitor's proof and its bad input,
+mutants partition 28 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the
+partition flow with its spare cells through the placed check). Release
+4.0's run commit `77d75fd` passed it too (41 minutes), without the proof.
+It runs the
 model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
 `signoff/iquique_cmp_early.toml`, which takes the partition as a black
