@@ -4,13 +4,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
-# Estimate clock wires as Metal5 again, as the trunk script does. The tree
-# builder needed the platform's clock wire to size its leaves, but with it
-# the strip's long branches read 0.6 to 0.85 ns slower than with Metal5, so
-# the port modules above u_partition3 were balanced to 4.34 ns and stood at
-# 3.5 ns once routed; their paths from the column then missed setup by
-# 0.42 ns at global route (top_18, top_19).
-set_wire_rc -clock -layer Metal5
+# Estimate clock wires with the platform's clock wire, as the tree builder
+# does. On release 4.0's routed top (sign_07), sign-off's maximum-RC
+# extraction put every group of sinks within 0.08 ns of this estimate
+# (framer 4.096 against 4.096 ns, port modules 4.57 to 4.71 against 4.54
+# to 4.63), while Metal5's read them 0.3 to 0.9 ns early. A balance on
+# Metal5's wire (top_19) left the column's groups apart by up to 0.77 ns
+# once routed. The early port modules of top_18 were seen only with the
+# global router's parasitics.
 
 # The tree builder has added nets since the trunk script ran, so the first
 # estimate of this step covers every net
