@@ -750,10 +750,12 @@ in ``runs/``, not here.
        compares registered one edge ahead (the rate monitor compares both
        values that the read pointer's second synchronizer stage can take,
        and the rate check asserts that it takes no other; rate bound still
-       worst 5 of 6 edges); the clock balance estimated the strip's long
-       branches with the platform's clock wire, which left the port modules
-       0.6 to 0.85 ns early once routed, and now uses Metal5's as the trunk
-       script does; and 1,175 tie cells stood over 50 um from their loads,
+       worst 5 of 6 edges); the clock balance was moved to Metal5's clock
+       wire, since the global router's parasitics read the port modules
+       0.6 to 0.85 ns early, but sign-off's maximum-RC extraction of the
+       routed top (sign_07) follows the platform's wire within 0.08 ns and
+       the Metal5 balance left the column's groups 0.77 ns apart, so the
+       balance is back on the platform's wire (``3befd58``); and 1,175 tie cells stood over 50 um from their loads,
        40 of them piled in the south strip where the first global route
        overflowed, and are now moved beside their loads. On release 3.1's
        partition views the top then routes globally with no overflow

@@ -93,6 +93,34 @@ hour, 3,570 s of it in the balance). The column's point took 518 delay cells
 (top_18c 294), since with Metal5 its short branches arrive earlier against
 the partitions' target.
 
+Correction from release 4.0's run (sign_07)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Metal5 estimate was the wrong one. On sign_07's routed top, before the
+ECO (``6_0_pins.odb``), the mean clock arrival of each group at the slow
+corner reads, with Metal5's clock wire, with the platform's, and from
+sign-off's maximum-RC extraction (``max.spef`` of the ECO's first round):
+
+=============================  ========  ========  ==========
+sinks                          Metal5    platform  extracted
+=============================  ========  ========  ==========
+``u_framer``                   3.775     4.096     4.096
+lane inputs (280)              3.751     4.220     4.261
+``g_port[0].u_port``           4.241     4.540     4.565
+``g_port[3].u_port``           3.786     4.629     4.708
+``u_rate_monitor``             3.882     4.055     4.115
+``u_partition2/core_clk`` pin  2.145     2.784     2.977
+=============================  ========  ========  ==========
+
+The platform's wire tracks the extraction within 0.08 ns on every group
+but the trunk's pin of ``u_partition2`` (which the ECO's trunk step balances
+on the extraction). The early port modules of top_18 were an effect of the
+global router's parasitics, which the repair at global route reads. The
+balance on Metal5's wire left the routed column's groups up to 0.77 ns
+apart and ``u_framer.write_data[19]`` 1.664 ns short of setup in the ECO's
+first round. Commit ``3befd58`` puts the balance back on the platform's
+wire and keeps the per-net estimates.
+
 Global route
 ------------
 
