@@ -40,3 +40,5 @@ spares_01,cmp_partition,signoff without function and project groups,0.686,0.000,
 spares_02,iquique_cmp,global route (from sign_06's floorplan),0.320,n/a,0.050,n/a,n/a,n/a,n/a,0d59370
 top_18c,iquique_cmp,global route (port modules; stops on overflow),-0.416,-0.800,0.100,1,n/a,n/a,n/a,c876d0f
 top_19c,iquique_cmp,global route (registered rate compares; ties beside loads; Metal5 clock balance),0.300,n/a,0.230,0,n/a,n/a,n/a,418f42c
+sign_07,cmp_partition,signoff and release (clean run),0.707,0.000,0.043,0,0,472042,0.587,77d75fd
+sign_07,iquique_cmp,eco round 1 (run stopped),-1.664,n/a,-0.971,n/a,n/a,n/a,n/a,77d75fd

@@ -1,22 +1,22 @@
 name,figure,value
-cmp_partition,bench_cycles,15148
-cmp_partition,bench_drain_us,9.736
+cmp_partition,bench_cycles,15289
+cmp_partition,bench_drain_us,9.901
 cmp_partition,bench_lane_bins_per_cycle,1
 cmp_partition,bench_lost_samples,0
 cmp_partition,bench_partition_msps,80
-cmp_partition,cell_area_um2,469467
+cmp_partition,cell_area_um2,472042
 cmp_partition,core_area_um2,1.36132e+06
 cmp_partition,die_area_um2,1.40616e+06
 cmp_partition,excepted_endpoints,304
 cmp_partition,exceptions,40
-cmp_partition,hold_slack_ns,0.042057
+cmp_partition,hold_slack_ns,0.04259
 cmp_partition,max_delays_ns,12
 cmp_partition,period_ns,8.5106
-cmp_partition,power_mw,22.3694
-cmp_partition,setup_slack_ns,0.592896
+cmp_partition,power_mw,22.1168
+cmp_partition,setup_slack_ns,0.706764
 cmp_partition,synth_cells,19160
 cmp_partition,timed_endpoints,16430
-cmp_partition,wire_length_um,1.19052e+06
+cmp_partition,wire_length_um,1.18891e+06
 iquique_cmp,bench_cycles,15148
 iquique_cmp,bench_drain_us,9.736
 iquique_cmp,bench_lane_bins_per_cycle,1

@@ -1,0 +1,82 @@
+sign_07: release 4.0, make signoff and release from a clean clone (stopped in the top's ECO)
+==========================================================================================
+
+One command on a fresh clone of commit ``77d75fd`` with an empty build
+folder, the lock folder beside the clone, and only ``PATH``, ``HOME`` (an
+empty folder), ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the
+environment::
+
+  make -j4 signoff release SIGNOFF_CORES=4
+
+It started at 20:38:52 UTC and make ended at 00:09:06 (3 h 30 min).
+``signoff/pending`` was empty. The partition
+was built, signed off and released; the top was built through detailed
+routing and the first round of its timing ECO, which read setup -1.664 ns.
+The cause was found on that round's extraction (below), and the run was
+stopped at 23:44 UTC during the ECO's first routing, so the top's sign-off,
+its release run and the own checks that need the top did not run. Release
+4.0 is not signed off; release 3.1 (sign_06) stays the signed-off layout.
+
+Partition
+---------
+
+::
+
+  SIGNOFF PASS cmp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  figures: setup +0.707 ns, hold +0.043 ns (fast, func; shift +0.055), 22.1 mW, IR drop 0.051%
+           (0.62 mV), 19,160 cells at synthesis, 27,745 placed, utilization 58.7%, 0 DRC,
+           lines 100%, branches 98.65%, mutants 93.3% and 95.0% (28 of 30, 19 of 20),
+           clock skew 0.285 ns, clock slew 81.5 ps, port skew 0.140 ns, Metal5 66,884 um of wire
+
+Release bars on the same layout::
+
+  SIGNOFF PASS cmp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults   (release)
+
+The partition's release run, already under way when the top's ECO stage
+was stopped, completed with the verdict above, and make then ended at
+00:09:06 UTC with exit status 2 (release run status file 0, sign-off 0). Survivors of the mutants are 21 and
+28 of the 30 and 109 of the control set of 20, as in sign_05.
+
+Against release 3.1's partition (sign_05's, which release 3.1 reused):
+setup +0.707 ns (+0.593), hold +0.043 ns (+0.042), 22.1 mW (22.4 mW), IR
+drop 0.051% (0.05%).
+
+Rows of the partition's items:
+
+- L12 (port budgets with the trunk's clock variation): the partition is
+  built and signed off against 3.3 ns, 11.2 ns and a minimum of -0.1 ns at
+  ``adc_bus`` (sign-off's timing items and slack +0.707 ns, hold +0.043 ns).
+  ``make top-port-budget`` needs the top and did not run.
+- D1 (grid on Metal5 and TopMetal1): sign-off's grid, IR and DRC items
+  pass on the release layout; IR drop 0.051%.
+- L17 (spares): the partition's spare cells are in the signed-off layout.
+- Own checks run by hand on the partition after the stop, in the clone:
+  ``make scan-flush-partition`` passes (4 chains, every bit at its traced
+  length); the strict antenna reading of the partition's GDS finds 2 gates
+  over the kit's 200 (203.1 at (896.36, 104.82) and (896.36, 102.86) um)
+  and none over 220, so the check passes at its bar of 220 but release 4.0's
+  aim of none over 200 is not met at the partition.
+
+Top
+---
+
+The top was built on this partition through global route with no
+overflow, detailed routing, the final report and the GDS. The ECO's first
+round, timed on its own extraction::
+
+  eco_rounds: round 1 timing: slow_func -1.664 ns (68), fast_func -0.108 ns (7), fast_shift -0.971 ns (53)
+  eco_repair: 47 weak drivers buffered
+
+The worst path ran from a lane input's counter (clock 4.392 ns) to
+``u_framer.write_data[19]`` (clock 3.627 ns early), both below the framer's
+gate. The clock balance of ``418f42c`` estimated clock wires as Metal5's,
+and on the routed top sign-off's maximum-RC extraction read every group
+later than that estimate, by 0.3 to 0.9 ns, and followed the platform's
+clock wire within 0.08 ns (table in ``runs/top_19.rst``). Commit
+``3befd58`` puts the balance back on the platform's wire.
+
+Not run in sign_07: the top's sign-off and release runs, ``make
+top-port-budget``, the flat timing and clock checks, the hand-off views and
+``make handoff-check``, the top's strict antenna reading, TopMetal2 spacing
+and utilization. Rows L13 and L18 stay open.
+

@@ -13,8 +13,10 @@ target is IHP SG13G2 at 117.5 MHz with OpenROAD-flow-scripts.
 
 The machine's `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS counts. Release 3.1 is the signed-off design (run sign_06,
-commit `3886d20`). The sources on `main` are release 4.0's, which no
-signing run has built yet: release 3.1's counter-clear window is in the
+commit `3886d20`). The sources on `main` are release 4.0's. Its first
+signing run (sign_07, commit `77d75fd`) signed off and released the
+partition, and stopped in the top's timing ECO, whose cause is fixed on
+`main` since (`3befd58`), so the top of release 4.0 is not signed off: release 3.1's counter-clear window is in the
 mainline RTL, each partition has a port module in the north strip above it,
 the partition is constrained with the specification's port budgets and has
 its grid on Metal5 and TopMetal1, and the top's scan enable has a tree of
@@ -29,7 +31,7 @@ release is built from its own commit.
 | 2.0 | `6617357` (judged with `signoff/pending` of `a6587ed`) | sign_04, sign_04r | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels (sign_04r) |
 | 3.0 | `0ddfda9` | sign_05 | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels |
 | 3.1 | `3886d20` | sign_06 | `make -j4 signoff release eco-signoff eco-release eco-checks ECO_RUN=sign_06 SIGNOFF_CORES=4` | SIGNOFF PASS at both levels, signed off |
-| 4.0 | `main` | none yet | `make -j4 signoff release SIGNOFF_CORES=4` | not built in one run yet |
+| 4.0 | `77d75fd` (first run); `main` since | sign_07 | `make -j4 signoff release SIGNOFF_CORES=4` | partition SIGNOFF PASS in sign-off (29) and release (30); top stopped in its ECO at setup -1.664 ns, not signed off |
 
 Each command runs on a clean clone of its commit with an empty build
 folder, the lock folder beside the clone, and only `PATH`, an empty
@@ -38,10 +40,29 @@ locked limits are the same for every release.
 
 ## Release 4.0, in progress
 
+Run sign_07 (`runs/sign_07.rst`), one command on a clean clone of
+`77d75fd`, 20:38 to 00:09 UTC:
+
+| level | sign-off | release | figures |
+|---|---|---|---|
+| `cmp_partition` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | setup +0.707 ns (3.1: +0.593), hold +0.043 ns (+0.042), 22.1 mW, IR drop 0.051%, 0 DRC, mutants 28/30 and 19/20, lines 100%, branches 98.65% |
+| `iquique_cmp` | not run | not run | routed; the ECO's first round read setup -1.664 ns (68 endpoints); stopped |
+
+The partition is built against the specification's port budgets (row
+L12), with its grid on Metal5 and TopMetal1 (row D1) and its spare cells
+(row L17). The top's ECO met a clock balance that estimated clock wires
+as Metal5's (`418f42c`): sign-off's maximum-RC extraction of the routed
+top reads every group of sinks 0.3 to 0.9 ns later than that estimate and
+within 0.08 ns of the platform's clock wire, and the framer's registers
+stood 0.77 ns before the lane inputs that feed them. `3befd58` puts the
+balance back on the platform's wire. The partition's strict antenna
+reading (run by hand after the stop) finds 2 gates at 203.1, over the
+kit's 200 and under the check's 220 bar. The top's sign-off, release,
+`make top-port-budget`, hand-off and the top's own checks did not run, so
+rows L13 and L18 stay open, and release 3.1 stays the signed-off layout.
+
 Release 4.0 is the next base layout of both levels. What is on `main`,
-with the development runs that showed each part (none of them is a signing
-run, and the two levels have not yet been built together on these
-sources):
+with the runs that showed each part:
 
 - The counter-clear window of release 3.1 in `rtl/` and `tb/` (review row
   T8). The functional-ECO machinery that applied it as a patch is retired,
@@ -86,15 +107,14 @@ one-track overflow. Run top_19 (`runs/top_19.rst`, picture
 `runs/top_19_strip.png`) found three causes (review row L18): the level
 copies carried the rate monitor's whole next-level logic, which now
 chooses between threshold compares registered one edge ahead (rate bound
-still worst 5 of 6 core edges); the clock balance estimated the strip's
-long branches with the platform's clock wire and left the port modules
-0.6 to 0.85 ns early, and now uses Metal5's as the trunk script does; and
-1,175 tie cells stood over 50 um from their loads, now moved beside them.
-The top then routes globally with no overflow (Metal3 30.6%, Metal5 17.1%)
-and setup +0.30 ns, hold +0.23 ns at global-route parasitics, and the
-clock-tree stage takes under a minute (about an hour in top_18). The top
-has not been routed in detail on these sources in a development run;
-release 4.0's run (sign_07) is the first.
+still worst 5 of 6 core edges, and proved equal to the specification's
+rule by `make rate-monitor-proof`); 1,175 tie cells stood over 50 um from
+their loads, now moved beside them; and the global router's parasitics
+read the port modules 0.6 to 0.85 ns early, which led to a clock balance
+on Metal5's wire that sign_07 then showed to be wrong after routing (see
+above). The top routes globally with no overflow (Metal3 30.6%, Metal5
+17.1%) and setup +0.30 ns, hold +0.23 ns at global-route parasitics, and
+the clock-tree stage takes under a minute (about an hour in top_18).
 
 ## Release 3.1
 
@@ -292,10 +312,15 @@ run):
   before, as in the releases table and `runs/`.
 
 Open:
-- Release 4.0 is not signed off: its run (sign_07, from a clean clone of
-  `77d75fd`) was under way when this was written. Run top_19 fixed the
-  top's global route on release 3.1's partition views (review row L18);
-  no top on these sources has been routed in detail outside that run.
+- Release 4.0's top is not signed off. Run sign_07 signed off and
+  released the partition and stopped in the top's first ECO round at
+  setup -1.664 ns, caused by the Metal5 clock balance; the fix
+  (`3befd58`) has not been through a signing run. The top's sign-off and
+  release, `make top-port-budget` (rows L12 and L13), the hand-off check,
+  the flat timing and clock checks, the top's strict antenna reading,
+  TopMetal2 spacing and utilization were not run on release 4.0.
+- The partition's strict antenna reading in sign_07 has 2 gates at 203.1,
+  over the kit's 200 (under the check's bar of 220).
 - The partition's tie cells are not moved beside their loads as the top's
   are: 288 of its SRAM tie cells stand over 50 um away, at most 303 um, in
   release 4.0's placed partition.
