@@ -593,9 +593,11 @@ in ``runs/``, not here.
        13.05 ns), and ``constraints/cmp_partition/func.sdc`` and the port
        entries of ``signoff/cmp_partition.toml`` take them (commit
        ``baf9739``). Run part_09 closes the partition against them (setup
-       +0.631 ns, hold +0.045 ns). Open until a top built on that
-       partition passes ``make top-port-budget`` in a release run; release
-       3.1 keeps 3.0 and 11.0 ns.
+       +0.631 ns, hold +0.045 ns), and release 4.0's run sign_07 signs it
+       off and releases it (setup +0.707 ns, hold +0.043 ns). Open until a
+       top built on that partition passes ``make top-port-budget`` in a
+       release run (sign_07's top stopped in its ECO); release 3.1 keeps
+       3.0 and 11.0 ns.
      - ``make top-port-budget`` on sign_05 (partition side meets the new
        budget on every group, by +2.293 ns or more), run part_09,
        ``make checks-flat-timing``
@@ -638,7 +640,8 @@ in ``runs/``, not here.
        (sign_06: 0.052% and 0.046%) against the partition's 1.0% share.
        ``doc/floorplan_partition.rst`` derives the sizes.
      - ``make partition-floorplan``, partition sign-off (grid, macros,
-       routing, power, IR drop, DRC), run pdn_02
+       routing, power, IR drop, DRC), runs pdn_02 and sign_07 (IR drop
+       0.051%, sign-off and release pass)
    * - L14
      - The analog layout fixes the notch, but ``flow/iquique_cmp/outline.tcl``
        derived it from the partition's size. A partition of 1,190 um square
@@ -730,8 +733,9 @@ in ``runs/``, not here.
        items outside the function and project groups. Run spares_02: the
        top's hooks on sign_06's top give 70 spares and 171 port diodes
        through global route. No top has been routed with them.
-     - ``make spares-bad-input`` (in ``make ci``), runs spares_01 and
-       spares_02
+     - ``make spares-bad-input`` (in ``make ci``), runs spares_01,
+       spares_02 and sign_07 (the partition's spares in its signed-off and
+       released layout; the top's not routed to the end)
    * - L18
      - On release 4.0's sources the top does not yet reach detailed
        routing (run top_18, on release 3.1's partition views). The repair
@@ -762,6 +766,22 @@ in ``runs/``, not here.
        (Metal3 30.6%, Metal5 17.1%), no setup repair and setup +0.30 ns,
        level_copy[0] +0.45 ns at global-route parasitics.
      - runs top_18 and top_19 (``runs/top_18.rst``, ``runs/top_19.rst``)
+   * - L19
+     - Release 3.1's ECO hung the clear window's registers on clock leaves
+       up to 938 um from their data, and its strict antenna reading had two
+       gates at 200.7, over the kit's 200; release 3.0's top ECO stopped at
+       zero failing endpoints, short of the 0.05 ns setup aim that the
+       top's ECO states.
+     - minor
+     - release 4.0's sources: the clear window and every new register are
+       placed by the base flow and clocked by the tree; the top's ECO runs
+       to the 0.05 ns aim in at most five rounds. Open: in sign_07 the
+       partition's strict reading has 2 gates at 203.1 (none over 220), and
+       the top's ECO stopped after its first round (-1.664 ns, the Metal5
+       clock balance, fixed in ``3befd58``), so the top's strict reading
+       and the ECO's end against the aim are not measured on release 4.0.
+     - ``make antenna-strict`` (partition part run by hand in sign_07),
+       run sign_07
 
 The coder lane's forwarding (same context on consecutive bins) and the fixed
 levels are not review findings. They are checked by the same_context
