@@ -80,3 +80,29 @@ top-port-budget``, the flat timing and clock checks, the hand-off views and
 ``make handoff-check``, the top's strict antenna reading, TopMetal2 spacing
 and utilization. Rows L13 and L18 stay open.
 
+
+Development run after the stop (top_20)
+---------------------------------------
+
+The top of commit ``77d75fd`` with ``3befd58``'s clock balance, built in a
+development build on a partition built from the same partition sources
+(``1cac15c``, whose partition files equal ``77d75fd``'s) at 6 threads, from
+the clock tree on (placement reused):
+
+::
+
+  clock_balance: core_clk points aim at 4.342 ns; point spreads 0.037 to 0.136 ns
+  after the tree: setup +0.04 ns, hold +0.09 ns (placement parasitics)
+  global route: no overflow; 2 setup endpoints under the 0.15 ns margin, repaired to +0.203 ns
+  detailed route: 0 violations
+  eco_rounds: round 1 timing: slow_func -1.236 ns (76), fast_func -0.131 ns (3), fast_shift -1.095 ns (75)
+  eco_rounds: round 2 timing: slow_func -0.194 ns (12), fast_func 0.032 ns (0), fast_shift 0.032 ns (0)
+
+Round 1's worst path is the one of sign_07 (a lane input's counter through
+the framer's word select to ``u_framer.write_data[20]``), now with 0.25 ns
+of clock skew instead of 0.77, and 8.4 ns of data path, 1.37 ns of it in
+one ``sg13g2_a221oi_1`` driving 0.103 pF that the ECO's weak-driver step
+buffers. The framer stands in the north strip (mean x 1,368 um; 1,858 um in
+sign_06), away from the lane inputs' counters. The ECO brought setup from
+-1.236 to -0.194 ns in one round (sign_05: -0.593 to -0.114 ns, then
++0.071); later rounds were still running when this was written.
