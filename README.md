@@ -60,6 +60,10 @@ reading (run by hand after the stop) finds 2 gates at 203.1, over the
 kit's 200 and under the check's 220 bar. The top's sign-off, release,
 `make top-port-budget`, hand-off and the top's own checks did not run, so
 rows L13 and L18 stay open, and release 3.1 stays the signed-off layout.
+A development top with `3befd58`'s balance on the same partition sources
+(run top_20, in `runs/sign_07.rst`) routes with 0 violations, and its ECO
+goes from -1.236 ns in the first round to -0.194 ns in the second (sign_05:
+-0.593, -0.114, then +0.071 ns); no signing run has built it.
 
 Release 4.0 is the next base layout of both levels. What is on `main`,
 with the runs that showed each part:
@@ -428,6 +432,8 @@ worst 5 of 6 core edges, the rate monitor's proof and its bad input,
 mutants partition 28 of 30 and 19 of 20, top 28 of 30 and 20 of 20, the
 partition flow with its spare cells through the placed check). Release
 4.0's run commit `77d75fd` passed it too (41 minutes), without the proof.
+The later commits change the top's clock balance (`3befd58`, which `make
+ci` does not run), the documents and the run records.
 It runs the
 model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
