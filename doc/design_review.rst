@@ -619,7 +619,12 @@ in ``runs/``, not here.
        then only the flat timing check holds these paths.
      - ``make top-port-budget`` (fails on these eight groups, sign_05),
        ``make checks-flat-timing``; the cause is removed by row L16, and
-       the row stays open until a release run measures the top's sides
+       the row stays open until a release run measures the top's sides.
+       Development run top_20 (release 4.0's sources, ``runs/sign_07.rst``):
+       49 of 64 checks, top sides of eight groups at 3.33 to 5.08 ns
+       (``lane_valid`` 5.083, ``cfg_rdata`` 4.582, ``cfg_rvalid`` 3.826 ns),
+       and the request stage's outputs 0.06 to 0.16 ns past the partition's
+       hold minimum, with every flat slack positive
    * - D1
      - The plan puts the partition's grid on Metal5 and TopMetal1 over the
        whole partition. A Metal5 line over the cells that spans rails of both

@@ -42,4 +42,4 @@ top_18c,iquique_cmp,global route (port modules; stops on overflow),-0.416,-0.800
 top_19c,iquique_cmp,global route (registered rate compares; ties beside loads; Metal5 clock balance),0.300,n/a,0.230,0,n/a,n/a,n/a,418f42c
 sign_07,cmp_partition,signoff and release (clean run),0.707,0.000,0.043,0,0,472042,0.587,77d75fd
 sign_07,iquique_cmp,eco round 1 (run stopped),-1.664,n/a,-0.971,n/a,n/a,n/a,n/a,77d75fd
-top_20,iquique_cmp,eco round 2 (dev; platform clock balance on sign_07's partition sources),-0.194,n/a,0.032,0,0,n/a,n/a,3befd58
+top_20,iquique_cmp,eco round 3 and sign-off timing items (dev; platform clock balance),0.079,0.000,0.032,0,0,n/a,n/a,3befd58

@@ -97,6 +97,7 @@ the clock tree on (placement reused):
   detailed route: 0 violations
   eco_rounds: round 1 timing: slow_func -1.236 ns (76), fast_func -0.131 ns (3), fast_shift -1.095 ns (75)
   eco_rounds: round 2 timing: slow_func -0.194 ns (12), fast_func 0.032 ns (0), fast_shift 0.032 ns (0)
+  eco_rounds: round 3 timing: slow_func 0.079 ns (0), fast_func 0.032 ns (0), fast_shift 0.033 ns (0)
 
 Round 1's worst path is the one of sign_07 (a lane input's counter through
 the framer's word select to ``u_framer.write_data[20]``), now with 0.25 ns
@@ -105,4 +106,29 @@ one ``sg13g2_a221oi_1`` driving 0.103 pF that the ECO's weak-driver step
 buffers. The framer stands in the north strip (mean x 1,368 um; 1,858 um in
 sign_06), away from the lane inputs' counters. The ECO brought setup from
 -1.236 to -0.194 ns in one round (sign_05: -0.593 to -0.114 ns, then
-+0.071); later rounds were still running when this was written.
++0.071), and to +0.079 ns in the third, over the 0.05 ns aim.
+
+Sign-off's timing items on that ECO'd top, one run in the development
+build (``signoff run signoff/iquique_cmp.toml --only slack,clocks,electrical
+-j 4``)::
+
+  PASS  slack        30 of 30 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  clocks       28 of 28 items passed
+  figures: setup_slack_ns=0.07913 hold_slack_ns=0.032492
+
+``make top-port-budget`` on it: 49 of 64 checks pass. Every flat setup and
+hold slack is positive, every partition side passes, and ``adc_bus``
+passes at both corners (top side 10.853 ns against 11.2 ns, hold +0.084 ns
+fast and +0.080 ns slow past the partition's -0.1 ns minimum). The top side
+of eight ``core_clk`` groups is still over 3.3 ns, far less than in sign_06
+(which is in brackets): ``lane_valid`` 5.083 ns (4.23), ``cfg_rdata`` 4.582
+(6.96), ``cfg_rvalid`` 3.826 (7.23), ``status_lost`` 3.692 (5.64),
+``lane_data`` 3.522, ``status_busy`` 3.415 (6.33), ``cfg_valid`` 3.327. The
+top side of the request stage's outputs to the partitions misses the
+partition's hold minimum by 0.057 to 0.160 ns (``cfg_write``, ``cfg_addr``,
+``cfg_wdata``, ``rate_level``, both corners), with flat hold slack +0.041
+to +0.488 ns. Rows L12 and L13 stay open with these figures.
+
+This top is a development run: not a clean clone, its partition built
+apart, at 6 threads, and not through the rest of sign-off.

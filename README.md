@@ -62,8 +62,14 @@ kit's 200 and under the check's 220 bar. The top's sign-off, release,
 rows L13 and L18 stay open, and release 3.1 stays the signed-off layout.
 A development top with `3befd58`'s balance on the same partition sources
 (run top_20, in `runs/sign_07.rst`) routes with 0 violations, and its ECO
-goes from -1.236 ns in the first round to -0.194 ns in the second (sign_05:
--0.593, -0.114, then +0.071 ns); no signing run has built it.
+goes from -1.236 ns to -0.194 ns and then +0.079 ns in three rounds;
+sign-off's slack, clocks and electrical items pass on it (setup +0.079 ns,
+hold +0.032 ns). `make top-port-budget` on it passes 49 of 64 checks: the
+`adc_bus` budget and hold margins pass at both corners, but eight
+`core_clk` groups still take 3.33 to 5.08 ns of top side against 3.3 ns
+(sign_06: up to 7.23 ns), and four request-stage outputs miss the
+partition's hold minimum by 0.06 to 0.16 ns with positive flat hold slack.
+No signing run has built it.
 
 Release 4.0 is the next base layout of both levels. What is on `main`,
 with the runs that showed each part:
