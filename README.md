@@ -292,8 +292,7 @@ rate level (`3c73412`), an adc reset clears the lost-count snapshot
 and the framer's gate opens on the first edge of a link reset (`3da5282`,
 review row T4). sign_02 includes all four.
 
-Closed in this round (toward release 4.0; development runs, no signing
-run):
+Closed in this round (toward release 4.0):
 - Release 3.1's counter-clear window is in the mainline RTL and bench
   (review row T8), and the functional-ECO machinery is retired; release 3.1
   is built from `3886d20`.
@@ -312,9 +311,16 @@ run):
 - The cause of release 3.1's 19 and 15 ps earlier `link_clk` and `hclk`
   arrivals: the ECO's port diodes made the incremental route redo both
   clock port nets on Metal3 (row L15, traced on sign_06's databases).
+- Release 4.0's partition: signed off and released by run sign_07 from a
+  clean clone (SIGNOFF PASS, 29 and 30 items), with the port budgets, the
+  Metal5 and TopMetal1 grid and its spare cells.
+- The rate monitor's registered compares, proved equal to the
+  specification's level rule (`make rate-monitor-proof`, and its bad input
+  failing), and probe binds that stop the build on a name the RTL lacks.
 - The top's global route on the port modules (review row L18, run top_19):
   rate compares registered one edge ahead, the tie cells beside their
-  loads, the clock balance on Metal5's clock wire and in under a minute.
+  loads, and the clock balance in under a minute (on the platform's clock
+  wire again since `3befd58`, run top_20).
 - A scan enable tree at the top (`flow/iquique_cmp/scan_tree.tcl`; run
   top_18), and the hand-off's `scan_en` arcs, partial metal areas and
   generated port and north strip tables (rows H1 to H3).
