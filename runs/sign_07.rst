@@ -131,4 +131,5 @@ partition's hold minimum by 0.057 to 0.160 ns (``cfg_write``, ``cfg_addr``,
 to +0.488 ns. Rows L12 and L13 stay open with these figures.
 
 This top is a development run: not a clean clone, its partition built
-apart, at 6 threads, and not through the rest of sign-off.
+apart, at 6 threads, and not through the rest of sign-off. Its merged GDS
+is drawn in ``runs/top_20_gds.png`` (``make top-gds-picture``).
