@@ -16,8 +16,8 @@ SIGNOFF PASS counts. Release 3.1 is the signed-off design (run sign_06,
 commit `3886d20`). The sources on `main` are release 4.0's. Its first
 signing run (sign_07, commit `77d75fd`) signed off and released the
 partition, and stopped in the top's timing ECO, whose cause is fixed on
-`main` since (`3befd58`), so the top of release 4.0 is not signed off: release 3.1's counter-clear window is in the
-mainline RTL, each partition has a port module in the north strip above it,
+`main` since (`3befd58`), so the top of release 4.0 is not signed off.
+On `main`, release 3.1's counter-clear window is in the mainline RTL, each partition has a port module in the north strip above it,
 the partition is constrained with the specification's port budgets and has
 its grid on Metal5 and TopMetal1, and the top's scan enable has a tree of
 its own. `make signoff` on `main` builds release 4.0, and every earlier
