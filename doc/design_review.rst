@@ -15,7 +15,29 @@ hand-off, row D1 is a deviation from the plan that the same reading found,
 and rows T6 and T7 come from the review of the T5 fix. Rows T8 and L16 are
 release 4.0's changes to the mainline RTL: T8 takes release 3.1's patch into
 it, and L16 removes the cause of row L13. Row L15 comes from the timing of
-release 3.1's databases. The three RTL changes after the freeze (the fixes of T1,
+release 3.1's databases. Rows T9 to T12 are faults in release 4.0's RTL and
+constraints, found by simulation and by reading them against the contract,
+and row T13 is a weakness that the review of their fixes found. That
+review, made apart from their writing, worked ``LANES`` of 1 to 3, steps
+around each boundary and the timestamp wrap, gap mode turning on and off,
+restarts and resets in gap mode, segment ends between a word's two
+samples, a held lane, the decoder's order, and lane loads and uplink use
+at many patterns of valid words through the RTL and the model. It found
+the level 3 loss of the first design (now in row T9), a decoder that
+stopped with an error where a restart cut a lane (it now ends the epoch
+there), a read-pointer bound that left no room for skew (now 2.5 ns) and
+row T13. The split of the gap bins and the extension came after that
+review and had a second one of the same kind, which compared the RTL with
+the model bin for bin at every ``LANES``, swept patterns of valid words
+and restarts in simulation, and found no fault in the coding. It found
+that a restart also loses samples of other lanes whose gap bins lay in the
+discarded segment (now in the specification's restart text) and five
+wrong statements in the documents, since corrected. The last change, which
+packs the gap fields and the timestamp into one field of the lanes'
+sample queues, counts ``seq`` in each lane and makes every word that holds
+a lane's first sample after a restart a position event, came after both
+reviews. It took the partition back under the size at which it fits the
+top's floorplan. The three RTL changes after the freeze (the fixes of T1,
 T2 and T3) had the same review as the plan, made apart from their writing,
 which worked the write and read crossings, back-to-back level changes,
 forced levels, threshold writes and each reset alone and together through
@@ -792,3 +814,61 @@ The coder lane's forwarding (same context on consecutive bins) and the fixed
 levels are not review findings. They are checked by the same_context
 (``gaps_l1_same_context`` in release 3.1's testbench), fixed_l0 and
 fixed_l3 runs.
+   * - T9
+     - ADC words with gaps, for example a valid word in every second
+       ``adc_clk`` cycle, each started a position event for both of their
+       samples, four uplink words a sample, so the uplink saturated and
+       9,360 of 16,000 samples were lost in 100 us at half the rated rate.
+     - serious
+     - Gaps are coded in the lanes as gap bins while gap mode is on, split
+       between the word's two samples, with a 10-bit extension for steps
+       up to 1,023 cycles. Only the words that hold a lane's first sample
+       after a restart, a slot that does not follow, a step of 1,024 cycles
+       and a gap outside gap mode start a position event, and a full-rate
+       stream leaves gap mode after 256 contiguous words.
+       The split keeps the level 3 worst case at 2.5 bins per lane and
+       cycle; the first design, with all gap bins on one sample, lost
+       samples at level 3 with valid words in two of every three cycles.
+     - occupancy run (every second word, random 25%, 50%, 75%), model cases
+       ``top_gaps_l1`` and the lane cases, ``model/test_model.py`` round
+       trips with long gaps, slot jumps, lane ends and restarts
+   * - T10
+     - ``cmp_partition`` registers ``restart`` and ``core_rst_n`` before its
+       lanes see them, so ``lane_valid`` stayed high and a word moved in
+       the restart cycle, the cycle after it and the first two cycles of a
+       core reset.
+     - moderate
+     - ``lane_valid`` is masked at the partition's ports with both inputs
+       and their registered copies. The path from ``restart`` and
+       ``core_rst_n`` to ``lane_valid`` crosses the partition and takes what
+       the two 3.3 ns port budgets leave.
+     - lane port check in every run, ``resets_together``
+   * - T11
+     - A core reset that lands while the adc side reads the lost-count
+       clear bit cleared that bit, so the 33 registers behind it could see
+       its fall at different times and apply half a clear.
+     - moderate
+     - The clear bit has no reset and is loaded only with a new request.
+       The minimum reset length lets the adc side see the request fall
+       before the next launch.
+     - clear-bit probe (``make clear-bit``), ``clear_window``
+   * - T12
+     - The read pointer's crossing into ``core_clk`` was bounded at 8.0 ns,
+       so two pointer steps 12.5 ns apart could reach one core edge together
+       and the rate monitor would use compares two words too high.
+     - moderate
+     - The crossing is bounded at 2.5 ns in both modes, below
+       12.5 - 8.51 = 3.99 ns with 0.7 ns of skew in each domain.
+     - sign-off's slack, ``make read-pointer-bound``
+   * - T13
+     - Sparse words, one every 28 to 39 ``adc_clk`` cycles, make every lane
+       end its segment after each sample. The end and level event packets
+       fill the uplink to 99.5%, the output buffer stays full and the rate
+       level rises to 3 (at 28 to 34), which cannot help.
+     - minor
+     - Open. No sample is lost, because the lanes stop ending segments while
+       the output buffer holds them back, and a word every 27 or 50 cycles
+       keeps the uplink at 75 and 78%. A longer ``IDLE_FLUSH`` would move
+       the peak to rates at which it fits.
+     - scratch simulations of the RTL for 2 and 10 ms (not in the
+       testbench)

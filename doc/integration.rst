@@ -391,8 +391,9 @@ Decoding the uplink
 ``model/cmp_decoder.py`` turns the uplink word stream back into the
 requantized codes of every channel. It needs:
 
-* the 16-bit uplink words, starting at or before the restart packets that
-  follow a core reset, a link reset or a write to ``CTRL.restart``
+* the 16-bit uplink words, starting at the first word after a core or link
+  reset, or at or before the restart packets that follow a write to
+  ``CTRL.restart``
 * the value of ``LANES`` that the block was built with.
 
 The stream carries codes, not charges. To map a code back to a charge range

@@ -149,7 +149,13 @@ Lane stream
 -----------
 
 A word moves on ``lane_data`` in a cycle in which ``lane_valid`` and
-``lane_ready`` are both high. The stream is a sequence of lane packets.
+``lane_ready`` are both high. Once ``lane_valid`` is high, it and
+``lane_data`` hold until the word moves, unless a restart or a core reset
+drops the word. Samples are handed to the lanes in order, so a lane whose
+``lane_ready`` stays low stops every lane of its partition once its packer is
+full.
+
+The stream is a sequence of lane packets.
 
 ======  =======================================================================  =========================================
 word    content                                                                  present
@@ -167,7 +173,12 @@ The flags mean:
 * ``level_event``: the lane's samples from ``seq`` on use ``level``. The first
   sample of a lane after a restart or a segment end always carries one.
 * ``position_event``: the sample ``seq`` belongs to a word with ``slot`` and
-  ``timestamp`` that is not contiguous with the word before.
+  ``timestamp`` that starts a position event: the first word after a
+  restart (with ``LANES = 3`` the first two), a word whose slot does not
+  follow, a step of 0 (1,024 cycles), or a gap outside gap mode. Both
+  samples of the word carry it. In gap mode the step of each word without
+  a position event is coded in the data words as gap bins, as the
+  specification's word placement and binarizer give.
 * ``segment_end``: the data words of this packet end the segment. ``seq`` is
   the sequence number of the lane's next sample (the last one plus
   ``LANES``), and ``level`` and ``slot`` are 0.
@@ -217,7 +228,9 @@ pad            ``16'h0000`` if the packet leaves an odd count
 
 When ``CTRL.restart`` cuts a lane packet short, the framer fills the rest of
 the ``len`` words that it has announced with ``16'h0000``, so the uplink keeps
-its frame boundaries.
+its frame boundaries. A core or link reset can stop the uplink inside a
+frame. The first word after the reset is a framer header, and a reader starts
+again there.
 
 The uplink sends bits 31:16 and then bits 15:0 of each output-buffer word on
 ``uplink_data``, with ``uplink_valid`` high, in the order the words were
@@ -395,8 +408,11 @@ HADDR    domain  access  register
                          in units of 1 word (reset 768, 512, 256)
 0x018    core    RW      RATE_DOWN, same layout (reset 704, 448, 192)
 0x01C    core    RO      RATE_STATUS ``{occ[10:0] in bits 26:16, 14'd0, level[1:0]}``
-0x020    core    RO      words written into the output buffer (32 bits)
+0x020    core    RO      32-bit output-buffer words written, wraps, cleared
+                         by a core reset only
 =======  ======  ======  ===================================================
+
+Bits that the table does not name read 0, and writes to them have no effect.
 
 An IRQ_STATUS bit is set on a rising edge of a partition's lost flag or of
 the level-3 signal (the top's level register at 3, forced or not), each
@@ -412,7 +428,9 @@ A read of an hclk register takes one wait state and a write none. A
 core-domain access (0x010 and up, and the partition window) takes the request
 and acknowledge bridge and holds ``HREADYOUT`` low until the core side
 answers. While the hclk side's core-in-reset flag is set, any core-domain
-access gets a two-cycle ERROR response and has no effect.
+access gets a two-cycle ERROR response and has no effect. An access refused
+at its address phase gets the ERROR response with no wait state before it.
+An access already in flight when the flag is set gets its wait states first.
 
 At the clock frequencies of the specification, a core-domain access takes at
 most 10 wait states for a top register and 13 for a partition register. The
@@ -454,13 +472,19 @@ is in reset.
 A reset ends for the block on the second edge of its clock after the pin
 rises, when the two-flop synchronizer lets go. The first AHB transfer may
 therefore have its address phase in the cycle after the second ``hclk`` edge
-that follows the rise of ``hresetn``. The partitions' ADC side leaves reset
-two ``adc_clk`` edges after the top's synchronizer lets go (the stage register
-to the partitions and the partition's port register), and ADC words before
-that are ignored. A transfer
-presented earlier is ignored with ``HREADYOUT`` high, as the slave is still in
-reset. The partitions' core logic leaves reset two ``core_clk`` edges after the
-top's own core logic.
+that follows the rise of ``hresetn``. A transfer presented earlier is ignored
+with ``HREADYOUT`` high, as the slave is still in reset. The partitions' ADC
+side leaves reset two ``adc_clk`` edges after the top's synchronizer lets go
+(the stage register to the partitions and the partition's port register), and
+their core logic two ``core_clk`` edges after the top's own core logic. The
+word on the fifth ``adc_clk`` edge that samples ``adc_rst_n`` high (the second
+that samples a partition's own ``adc_rst_n`` high) is the first one written,
+with timestamp 0, in all four partitions.
+
+A reset starts, as it ends, on the second edge of its clock that samples the
+pin, and the ports work as before until then. The partitions' ADC and core
+sides start two edges of their clocks later, and ``uplink_valid`` is low from
+the fourth ``link_clk`` edge that samples ``link_rst_n`` low.
 
 ================  ====================================================
 reset alone       effect
@@ -519,7 +543,10 @@ Core-domain access in flight when              The access ends either with a two
 ``core_rst_n`` is asserted                     OKAY. An OKAY read returns the value that the register held when the
                                                core side executed the read, before the reset cleared it, and an
                                                OKAY write had landed before the reset. A read never returns a value
-                                               that the register did not hold.
+                                               that the register did not hold. A counter clear is the exception: it
+                                               takes effect whole once its request has reached the adc side, even
+                                               if the write then ends with ERROR (see `Counter clear and the lost
+                                               flag`_).
 AHB access to a partition whose gate is        The gate opens while the access is pending and ``cfg_valid`` rises
 closed                                         only after the gate has passed an edge. The access completes with
                                                its normal result and more wait states.
@@ -543,11 +570,13 @@ gate may close                                 ``status_lost`` falls by C0+35, a
                                                unless a sample is lost after the clear, with or without an
                                                ``hresetn`` (see `Counter clear and the lost flag`_). In release
                                                3.0 the flag stayed high until the gate next opened.
-``CTRL.restart`` while traffic runs            Every lane discards its open segment without a flush and drops a
-                                               lane packet that it has partly sent. It initializes its contexts
-                                               for 512 cycles and starts again with a restart packet. A frame cut
-                                               short is filled with ``16'h0000`` (see `Uplink`_). Samples are
-                                               numbered from 0 again. The burst buffers keep their words.
+``CTRL.restart`` while traffic runs            Every lane discards its open segment, with the samples that it has
+                                               taken, without a flush and drops a lane packet that it has partly
+                                               sent. It initializes its contexts for 512 cycles and starts again
+                                               with a restart packet. A frame cut short is filled with
+                                               ``16'h0000`` (see `Uplink`_). Samples are numbered from 0 again.
+                                               The burst buffers keep their words, and words read from them but
+                                               not yet handed to the lanes are kept and coded after the restart.
 Two configuration accesses back to back        The bridge carries one access at a time and holds ``HREADYOUT``
                                                low until the core side answers, so accesses take effect in bus
                                                order and a read returns the value of any earlier write.

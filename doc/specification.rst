@@ -110,12 +110,36 @@ and stay closed until both are out of reset.
 Word order and discontinuities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core side reads at most one word per cycle. A word is *contiguous* if its
-slot equals the previous word's slot plus one (mod 4) and its timestamp equals
-the previous word's timestamp plus one (mod 1024). The timestamp counts
-``adc_clk`` cycles, and the ADC sends one slot a cycle. The first word after a
-restart is never contiguous. A word that is not contiguous starts a
-*position event*.
+The core side reads at most one word per cycle. The timestamp counts
+``adc_clk`` cycles, and the ADC sends one slot a cycle, so a word that comes
+``d`` cycles after the previous word has the previous slot plus ``d``
+(mod 4). Each word is placed against the word read before it, with
+``d = timestamp - previous timestamp`` (mod 1024):
+
+=================  ==========================================================
+word               when
+=================  ==========================================================
+contiguous         ``d = 1`` and the slot follows
+gap                ``d`` is 2 to 1023, the slot follows and gap mode is on
+position event     a word that holds a lane's first sample after a restart
+                   (the first word, and with ``LANES = 3`` the second too),
+                   a slot that does not follow, ``d = 0``, or ``d`` of 2 to
+                   1023 outside gap mode
+=================  ==========================================================
+
+A position event turns *gap mode* on, and 256 contiguous words in a row turn
+it off again (the 256th still codes its gap flag). While gap mode is on,
+every word that is not a position event codes its step in the lanes as gap
+bins (see `Binarizer`_). Sample ``2w + (w mod 2)`` of word ``w``, the
+*carrier*, codes a gap flag and, for a gap, the upper 2 bits of a 4-bit
+count. The word's other sample codes the count's lower 2 bits and, for a
+count of 15, a 10-bit extension. The count is ``d - 2`` up to 14, and 15
+beyond, with the extension holding ``d - 2``. With ``LANES = 1`` the even
+sample codes all of the word's gap bins, because the decoder needs the
+word's slot before either sample. A stream at full occupancy leaves gap mode 256 words
+after a restart and then codes no gap bins. In gap mode a contiguous word
+adds 1 bin to one lane, a gap of up to 15 missing cycles (``d`` up to 16) 3
+and 2 bins to the two lanes, and a longer gap 3 and 12.
 
 Global sample numbering
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,7 +207,7 @@ Context modeler
 
 For every channel the partition keeps the clamped codes of its two previous
 samples, ``h1`` (newest) and ``h2``, in flops. Both are 0 after reset and
-restart. Gaps (position events) keep the history. For a sample with code
+restart. Gaps keep the history. For a sample with code
 ``c`` of channel ``ch``: ``a = min(h1[ch], 3)``, ``b = min(h2[ch], 3)``, then
 ``h2[ch] = h1[ch]`` and ``h1[ch] = c``.
 
@@ -198,6 +222,20 @@ magnitude bins:
   ``j`` (0 first) has the value of bit ``M-1-j`` of ``m`` and the context
   ``{L[1:0], 1'b1, a[1:0], node[3:0]}``, where ``node`` is the binary-tree
   index ``(1 << j) | (the j bits of m already sent)``.
+
+A sample that codes gap bins (see `Word order and discontinuities`_) gives
+them first, on contexts of their own:
+
+* gap flag ``g = (d != 1)``, context ``9'h010``
+* count bit ``j`` (0 first, most significant first) of the 4-bit count
+  ``k``, context ``{5'b00001, node[3:0]}`` with ``node = (1 << j) | (the j
+  bits of k already sent)``
+* extension bit ``j`` (0 first, most significant first) of the 10-bit
+  extension ``e``, context ``{5'b00010, j[3:0]}``.
+
+The carrier gives the flag and, if ``g``, count bits 0 and 1. The other
+sample gives count bits 2 and 3 and, if ``k = 15``, the extension. The
+sample's event packet, if it has one, still precedes its first bin.
 
 Context indices are 9 bits. A lane codes one bin per core cycle with no bubble
 between samples.
@@ -368,8 +406,11 @@ framer gate's enable decides), ``RATE_UP`` and ``RATE_DOWN`` as the bridge
 writes them, and both values that the second synchronizer stage can take,
 its present value and the next Gray code (or zero while the output buffer's
 write-side reset is low). ``link_clk`` is slower than ``core_clk`` and its
-pointer steps once per link edge, so the stage never takes another value;
-the rate check asserts that in every run. On the edge itself only a 2-way
+pointer steps once per link edge, so the stage never takes another value
+as long as the pointer's bits reach the first stage within
+12.5 - 8.51 = 3.99 ns of each other. The constraints bound that crossing
+at 2.5 ns from the ``link_clk`` edge, which leaves 0.7 ns of clock skew in
+each domain, and the rate check asserts the stage's step in every run. On the edge itself only a 2-way
 choice between the two compare sets remains, made by comparing the stage
 with the registered next Gray code, and the level copies across the north
 strip load a shallow function of registered compares. The worst case is a
@@ -404,12 +445,20 @@ with the same reset, so it adds no edge.
 
 A restart clears the context history and sample numbering, initializes all
 512 contexts of every lane (512 cycles, during which the lane takes no sample)
-and starts a new segment with a restart packet. A lane drops a lane packet
-that it has only partly sent and holds ``lane_valid`` low in the restart
-cycle. The top flushes its lane inputs over the same cycles in which the gates
-are held open. On ``CTRL.restart`` the framer completes a frame that it has
-already announced (see :doc:`interface`). The output buffer starts empty after
-a link reset, so a decoder starts again from the restart packets.
+and starts a new segment with a restart packet. Words read from the burst
+buffer and not yet handed to the lanes are kept and coded after the restart.
+Samples that a lane has taken are discarded with its open segment, and so
+are samples of other lanes whose words' gap bins lay in that segment,
+since a decoder can't place them. A lane
+drops a lane packet that it has only partly sent, and ``lane_valid`` stays
+low from the restart cycle until the lane's restart packet. The partition
+holds ``lane_valid`` low at its ports in any cycle in which ``restart`` is
+high or ``core_rst_n`` is low, and in the cycle after it, since its lanes
+see both one edge late. The top flushes its lane inputs over the same cycles in
+which the gates are held open. On ``CTRL.restart`` the framer completes a
+frame that it has already announced (see :doc:`interface`). The output buffer
+starts empty after a link reset, so a decoder starts again from the restart
+packets.
 
 Throughput
 ----------
@@ -431,6 +480,13 @@ level  worst bins per    lane demand at       against 117.5 Mbin/s
 2      3                 120 Mbin/s           2% over
 3      2                 80 Mbin/s            68% of capacity
 =====  ================  ===================  ==========================
+
+In gap mode the gap bins come on top. At full occupancy the carrier of
+every second word codes a flag, so a lane needs at most 2.5 bins per
+``adc_clk`` cycle at level 3, 85% of its 2.94. A gap frees 2.94 bins of each
+lane for every missing cycle and adds at most 3 bins to one lane and 12 to
+the other, so the level 3 worst case stays at 2.5 bins per cycle for every
+pattern of valid words.
 
 When the samples need more bins than the lanes can code, the burst buffer
 fills and ``fill_level`` rises. With two lanes the worst case fits at level
@@ -1038,6 +1094,16 @@ pointer on the first core edge after ``t0``, so a read crossing arrives on
 the 5th edge. The 6th edge of the bound covers a first stage that resolves an
 edge late, which simulation does not show.
 
+Two more checks are bound in the same way and run over every run. The lane
+hold check (``tb/cmp_lane_hold_check.sv``, in ``make port-stages``) samples
+each partition's ports on its own clock and fails when a word moves in a
+cycle with ``restart`` high or ``core_rst_n`` low, or when the first word to
+move after one is not a restart packet's header. The clear-bit check
+(``tb/cmp_lost_clear_check.sv``, ``make lost-clear``) fails when the clear
+bit that the adc side reads changes while the adc side's request is high.
+Their bad inputs (``make port-stages-bad-input``, ``make
+lost-clear-bad-input``) show each failing.
+
 The RTL assertion ``cmp_rate_check`` checks the top's part of the path in
 every RTL run. The level register and every partition's ``rate_level`` port
 must follow a crossing seen at the second synchronizer stage on the next
@@ -1089,6 +1155,10 @@ run                           main case                                  directe
 ============================  =========================================  ==============================================
 ``workload``                  model vectors at full occupancy, with the
                               throughput figures
+``occupancy``                 100 us each of a word every second cycle
+                              and of random 25%, 50% and 75% occupancy,
+                              each with ``lost_samples`` 0 and its uplink
+                              use
 ``fixed_l0``                  model case at level 0                      ``word_ends``: 24 one-word segments at charge
                                                                          0, then a full-rate burst
 ``fixed_l3``                  model case at level 3                      ``long_count``: 372,000 full-scale words into
@@ -1109,26 +1179,29 @@ run                           main case                                  directe
                                                                          at 768 or more
 ``resets_alone``              each reset alone in traffic                the reset sweeps (see `Reset cases`_)
 ``resets_together``           all four resets together, six times        ``restart_cut``: ``CTRL.restart`` in
-                                                                         traffic, eight times
+                                                                         traffic, eight times; ``lane_hold``: 24
+                                                                         restarts and 8 core resets landing inside
+                                                                         lane packets
 ``config``                    registers, sizes, unmapped addresses,      ``halves``: samples read past bit 16, read
                               counters                                   through its latched high half;
                                                                          ``access_phases``: top and partition
                                                                          accesses at every eighth of the core period
                                                                          (see below)
-``lost``                      lost count, IRQ and the clear              ``clear_gates``: a counter clear with two
-                                                                         gates held open and two free to close,
-                                                                         then ``hresetn``
-``clear_window``              ``hresetn`` across a clear's window,
-                              clears in continuous loss and with
-                              ``adc_clk`` slowed
+``lost_clear_window``         lost count, IRQ and the clear, then        ``clear_gates``: a counter clear with two
+                              ``hresetn`` across a clear's window,       gates held open and two free to close,
+                              clears in continuous loss and with         then ``hresetn``; ``clear_reset_sweep``:
+                              ``adc_clk`` slowed                         ``core_rst_n`` at 45 offsets into a clear's
+                                                                         write
 ``backpressure_lane_sweep``   ``link_clk`` at 2 MHz, full output         ``lane_sweep``: a model case and random
                               buffer                                     traffic behind a full output buffer, link
                                                                          holds swept against ``core_clk`` (see
                                                                          below)
 ============================  =========================================  ==============================================
 
-The ``gaps_l1_same_context`` run holds every check of the two model cases,
-which earlier releases ran apart. The ``clear_window`` run puts an
+The ``gaps_l1_same_context`` and ``lost_clear_window`` runs hold every
+check of the runs that earlier releases ran apart. The partition's sign-off
+runs ``gaps_l1_same_context`` too, and keeps ``lost`` and ``backpressure``
+as runs of their own. The clear-window part puts an
 ``hresetn`` at every core edge from 0 to 50 after the write of a clear to an
 idle partition whose gate may close, checks ``IRQ_STATUS`` against the
 losses after each, and times the report of a loss after the clear against

@@ -3,6 +3,12 @@
 SEQ_WRAP = 4096
 TIMESTAMP_WRAP = 1024
 MAG_BITS = (4, 3, 2, 1)
+GAP_CONTEXT = 0x010
+EXTEND_CONTEXT = 0x020
+GAP_BITS = 4
+EXTEND_BITS = 10
+GAP_SHORT = 15
+GAP_RUN = 256
 
 
 class DecodeError(Exception):
@@ -200,9 +206,43 @@ class LaneDecoder:
         self.contexts = [(2048, 0)] * 512
         self.reader = None
         self.level = None
+        self.prepared = None
 
     def head(self):
         return self.events[0] if self.events else None
+
+    def prepare(self, number):
+        """Take the sample's own event and open a segment, once per sample."""
+        if self.prepared == number:
+            return
+        self.prepared = number
+        seq = number % SEQ_WRAP
+        level_event = False
+        event = self.head()
+        if event is not None and not event.segment_end and event.seq == seq:
+            self.events.pop(0)
+            if event.level_event:
+                self.level = event.level
+                level_event = True
+        if self.reader is None:
+            if not level_event:
+                raise DecodeError(f"segment of lane {self.index} starts at {number} without a level event")
+            self.open_segment()
+        if self.level is None:
+            raise DecodeError("no level before the first sample")
+
+    def gap_bits(self, count, first, last):
+        """Count bits first to last of the tree that the carrier starts."""
+        for j in range(first, last + 1):
+            node = (1 << j) | count
+            count = (count << 1) | self.bin(GAP_CONTEXT | node)
+        return count
+
+    def extension(self):
+        extend = 0
+        for j in range(EXTEND_BITS):
+            extend = (extend << 1) | self.bin(EXTEND_CONTEXT | j)
+        return extend
 
     def peek_sample_event(self, seq):
         for event in self.events:
@@ -259,20 +299,85 @@ class LaneDecoder:
         return True
 
 
-def decode_epoch(epochs, lanes, classes=None):
+def carrier_of(word, lanes):
+    """Sample numbers that code the gap bins of a word: the carrier, which
+    codes the flag and the count's upper bits, and the other sample, which
+    codes the rest (None with a single lane, whose carrier codes all)."""
+    if lanes == 1:
+        return 2 * word, None
+    carrier = 2 * word + word % 2
+    return carrier, 4 * word + 1 - carrier
+
+
+def read_step(decoders, word, lanes):
+    """Step in adc_clk cycles from the word before, read from the gap bins,
+    or None where a lane ends before the bins."""
+    carrier, other = carrier_of(word, lanes)
+    owner = decoders[carrier % lanes]
+    if not owner.can_decode():
+        return None
+    owner.prepare(carrier)
+    if not owner.bin(GAP_CONTEXT):
+        return 1
+    if other is None:
+        count = owner.gap_bits(0, 0, GAP_BITS - 1)
+        rest = owner
+    else:
+        count = owner.gap_bits(0, 0, 1)
+        rest = decoders[other % lanes]
+        if not rest.can_decode():
+            return None
+        rest.prepare(other)
+        count = rest.gap_bits(count, 2, GAP_BITS - 1)
+    if count == GAP_SHORT:
+        count = rest.extension()
+    return count + 2
+
+
+def check_step(decoders, word, lanes, step):
+    """Read the gap bins of the lanes that are given for a word whose step is
+    known, and check them against it."""
+    carrier, other = carrier_of(word, lanes)
+    gap = step != 1
+    skip = step - 2
+    count = min(skip, GAP_SHORT) if gap else 0
+    read = []
+    owner = decoders[carrier % lanes]
+    if owner is not None:
+        owner.prepare(carrier)
+        read.append(owner.bin(GAP_CONTEXT) == gap)
+        if gap:
+            last = GAP_BITS - 1 if other is None else 1
+            read.append(owner.gap_bits(0, 0, last) == count >> (GAP_BITS - 1 - last))
+            if other is None and count == GAP_SHORT:
+                read.append(owner.extension() == skip)
+    rest = decoders[other % lanes] if other is not None else None
+    if rest is not None and gap:
+        rest.prepare(other)
+        read.append(rest.gap_bits(count >> 2, 2, GAP_BITS - 1) == count)
+        if count == GAP_SHORT:
+            read.append(rest.extension() == skip)
+    if not all(read):
+        raise DecodeError(f"gap bins of word {word} differ from its position")
+
+
+def decode_epoch(epochs, lanes, classes=None, positions=None):
     """Samples of one partition epoch in sequence order.
 
     epochs has one Epoch per lane, or None for a lane that is not given. With
-    lanes missing, classes(number) must give each sample's (a, b).
+    lanes missing, classes(number) must give each sample's (a, b), and
+    positions(word) the (slot, timestamp) of a word whose gap bins lie in a
+    missing lane.
     """
     decoders = [LaneDecoder(i, epoch) if epoch is not None else None for i, epoch in enumerate(epochs)]
     if classes is None and None in decoders:
         raise DecodeError("context history needs every lane")
     history = {}
     words = {}
-    known = None
     records = []
     number = 0
+    gap_mode = False
+    run = 0
     while True:
         lane = number % lanes
         decoder = decoders[lane]
@@ -283,7 +388,7 @@ def decode_epoch(epochs, lanes, classes=None):
             break
         seq = number % SEQ_WRAP
 
-        # word position
+        # word position, from a position event or from the word's gap bins
         word = number // 2
         if word not in words:
             position = None
@@ -296,29 +401,40 @@ def decode_epoch(epochs, lanes, classes=None):
                     if position is not None and position != (event.slot, event.timestamp):
                         raise DecodeError(f"word {word} has two positions")
                     position = (event.slot, event.timestamp)
-            if position is not None:
-                known = (word, position[0], position[1])
-            elif known is None:
-                raise DecodeError("first word has no position event")
-            step = word - known[0]
-            words[word] = ((known[1] + step) % 4, (known[2] + step) % TIMESTAMP_WRAP)
+            contiguous = False
+            if position is None:
+                if word - 1 not in words:
+                    raise DecodeError("first word has no position event")
+                slot, timestamp = words[word - 1]
+                if not gap_mode:
+                    step = 1
+                elif None in [decoders[n % lanes] for n in carrier_of(word, lanes) if n is not None]:
+                    if positions is None:
+                        raise DecodeError(f"gap of word {word} lies in a lane that is not given")
+                    step = (positions(word)[1] - timestamp) % TIMESTAMP_WRAP
+                    check_step(decoders, word, lanes, step)
+                else:
+                    step = read_step(decoders, word, lanes)
+                    if step is None:
+                        break
+                position = ((slot + step) % 4, (timestamp + step) % TIMESTAMP_WRAP)
+                contiguous = step == 1
+
+            # gap mode from the words placed so far
+            if not contiguous:
+                gap_mode = True
+                run = 0
+            elif run == GAP_RUN - 1:
+                gap_mode = False
+                run = 0
+            else:
+                run += 1
+            words[word] = position
             words.pop(word - 2, None)
         slot, timestamp = words[word]
 
         # lane events
-        level_event = False
-        event = decoder.head()
-        if event is not None and not event.segment_end and event.seq == seq:
-            decoder.events.pop(0)
-            if event.level_event:
-                decoder.level = event.level
-                level_event = True
-        if decoder.reader is None:
-            if not level_event:
-                raise DecodeError(f"segment of lane {lane} starts at {number} without a level event")
-            decoder.open_segment()
-        if decoder.level is None:
-            raise DecodeError("no level before the first sample")
+        decoder.prepare(number)
 
         # sample
         channel = 2 * slot + number % 2
@@ -366,10 +482,11 @@ def decode_uplink(words, lanes=2, partitions=4):
     return decoded
 
 
-def decode_lane(epoch, lane_index, lanes, classes):
-    """Samples of a single lane, with the context classes given per sample number."""
+def decode_lane(epoch, lane_index, lanes, classes, positions=None):
+    """Samples of a single lane, with the context classes given per sample number
+    and the positions of the words whose gap bins lie in other lanes."""
     epochs = [epoch if i == lane_index else None for i in range(lanes)]
-    records, leftover = decode_epoch(epochs, lanes, classes)
+    records, leftover = decode_epoch(epochs, lanes, classes, positions)
     if leftover:
         raise DecodeError(f"{leftover} events left over")
     return records

@@ -29,6 +29,12 @@ CORE_PER_ADC = CORE_MHZ / ADC_MHZ
 END_PACKET = "remainder"
 
 CONTEXT_INIT = 0x8000
+GAP_CONTEXT = 0x010
+EXTEND_CONTEXT = 0x020
+GAP_BITS = 4
+EXTEND_BITS = 10
+GAP_SHORT = 15
+GAP_RUN = 256
 SEQ_MASK = 0xFFF
 TIMESTAMP_MASK = 0x3FF
 
@@ -58,24 +64,103 @@ def level_step(level, occupancy, rise, fall):
     return level
 
 
-def is_contiguous(previous, slot, timestamp, rule="cycle"):
-    """Contiguity of a burst-buffer word with the word read before it.
+def word_step(previous, slot, timestamp):
+    """Place a burst-buffer word against the word read before it.
 
-    The specification counts the timestamp in adc_clk cycles, one word per
-    cycle, so the "cycle" rule takes the next word as slot + 1 and
-    timestamp + 1. The "literal" rule keeps the timestamp for slots 1 to 3
-    as the contiguity sentence is worded.
+    The timestamp counts adc_clk cycles and the slot steps once a cycle, so a
+    word d cycles after the previous one has slot + d. Returns "contiguous"
+    for d = 1, ("gap", d - 2) for d = 2 to 1023 and "position" for the first
+    word, a slot that does not follow, or d = 0.
     """
     if previous is None:
-        return False
+        return "position", 0
     previous_slot, previous_timestamp = previous
-    if slot != (previous_slot + 1) % 4:
-        return False
-    if rule == "cycle":
-        return timestamp == (previous_timestamp + 1) & TIMESTAMP_MASK
-    if slot == 0:
-        return timestamp == (previous_timestamp + 1) & TIMESTAMP_MASK
-    return timestamp == previous_timestamp
+    step = (timestamp - previous_timestamp) & TIMESTAMP_MASK
+    if slot != (previous_slot + step) % 4 or step == 0:
+        return "position", 0
+    if step == 1:
+        return "contiguous", 0
+    return "gap", step - 2
+
+
+class WordPlacer:
+    """Word placement of one partition with its gap mode.
+
+    A position event turns gap mode on, and GAP_RUN contiguous words in a
+    row turn it off. Only in gap mode is a gap coded in the lanes; otherwise
+    it starts a position event.
+    """
+
+    def __init__(self):
+        self.previous = None
+        self.gap_mode = False
+        self.run = 0
+
+    def place(self, slot, timestamp, lead=False):
+        """Returns (kind, skip, gap_mode) for the next word. A lead word, one
+        that holds a lane's first sample after a restart, is a position event."""
+        kind, skip = word_step(self.previous, slot, timestamp)
+        if lead or (kind == "gap" and not self.gap_mode):
+            kind = "position"
+        gap_mode = self.gap_mode
+        self.advance(kind)
+        self.previous = (slot, timestamp)
+        return kind, skip, gap_mode
+
+    def advance(self, kind):
+        if kind != "contiguous":
+            self.gap_mode = True
+            self.run = 0
+        elif self.run == GAP_RUN - 1:
+            self.gap_mode = False
+            self.run = 0
+        else:
+            self.run += 1
+
+
+def gap_role(number, lanes):
+    """Part of its word's gap bins that sample number codes: "carrier" for
+    sample 2w + (w mod 2) of word w (the even sample with a single lane),
+    "low" for the word's other sample."""
+    word = number >> 1
+    if lanes == 1:
+        return "carrier" if number % 2 == 0 else None
+    return "carrier" if number % 2 == word % 2 else "low"
+
+
+def gap_code(skip):
+    """Skip count as the 4-bit count and, for a count of 15, the extension,
+    which is the whole skip count."""
+    if skip < GAP_SHORT:
+        return skip, 0
+    return GAP_SHORT, skip
+
+
+def gap_positions(flag, low, gap, count, lanes):
+    """Positions of the gap bins that a sample codes. Position 0 is the flag,
+    1 to 4 the count's bits and 5 to 14 the extension's bits."""
+    extension = list(range(5, 5 + EXTEND_BITS)) if count == GAP_SHORT else []
+    if flag:
+        if not gap:
+            return [0]
+        if lanes == 1:
+            return [0, 1, 2, 3, 4] + extension
+        return [0, 1, 2]
+    if low and gap:
+        return [3, 4] + extension
+    return []
+
+
+def gap_bin(position, gap, count, extend):
+    """Context and value of the gap bin at a position."""
+    if position == 0:
+        return GAP_CONTEXT, int(gap)
+    if position <= GAP_BITS:
+        j = position - 1
+        node = (1 << j) | (count >> (GAP_BITS - j))
+        return GAP_CONTEXT | node, (count >> (GAP_BITS - 1 - j)) & 1
+    j = position - 1 - GAP_BITS
+    return EXTEND_CONTEXT | j, (extend >> (EXTEND_BITS - 1 - j)) & 1
 
 
 def significance_context(level, a, b):
@@ -349,7 +434,8 @@ class Lane:
             probability -= probability >> rate
         self.contexts[context] = (probability << 4) | min(updates + 1, 15)
 
-    def sample(self, seq, level, a, b, code, position=False, slot=0, timestamp=0):
+    def sample(self, seq, level, a, b, code, position=False, slot=0, timestamp=0, gap_flag=False, gap_low=False,
+               gap=False, count=0, extend=0):
         assert 0 <= code <= MAXC[level] and 0 <= a <= 3 and 0 <= b <= 3
         restart = self.after_restart
         level_event = restart or self.segment_samples == 0 or level != self.level
@@ -358,7 +444,9 @@ class Lane:
         if packet.flagged:
             self._emit(packet)
         self.after_restart = False
-        for context, bin_value in sample_bins(level, a, b, code):
+        bins = [gap_bin(p, gap, count, extend) for p in gap_positions(gap_flag, gap_low, gap, count, self.lanes)]
+        bins += sample_bins(level, a, b, code)
+        for context, bin_value in bins:
             self.code_bin(context, bin_value)
         self.level = level
         self.last_seq = seq & SEQ_MASK
@@ -420,12 +508,10 @@ class Partition:
     end_segments() stands for IDLE_FLUSH idle cycles at the lanes named.
     """
 
-    def __init__(self, index=0, lanes=LANES, table=None, contiguity="cycle", stuff_on_carry=True,
-                 end_packet=None):
+    def __init__(self, index=0, lanes=LANES, table=None, stuff_on_carry=True, end_packet=None):
         self.index = index
         self.lane_count = lanes
         self.table = table if table is not None else reset_table()
-        self.contiguity = contiguity
         self.log = []
         self.lanes = [Lane(i, lanes, self.log, stuff_on_carry, end_packet) for i in range(lanes)]
         self.records = []
@@ -439,13 +525,13 @@ class Partition:
             lane.restart()
         self.number = 0
         self.history = [[0, 0] for _ in range(CHANNELS)]
-        self.previous_word = None
+        self.placer = WordPlacer()
         self.restart_count += 1
 
     def word(self, timestamp, slot, sample_odd, sample_even, level):
         timestamp &= TIMESTAMP_MASK
-        position = not is_contiguous(self.previous_word, slot, timestamp, self.contiguity)
-        self.previous_word = (slot, timestamp)
+        kind, skip, gap_mode = self.placer.place(slot, timestamp, lead=self.number < self.lane_count)
+        position = kind == "position"
         for parity, charge in ((0, sample_even), (1, sample_odd)):
             code = requantize(self.table, level, charge)
             channel = 2 * slot + parity
@@ -454,12 +540,18 @@ class Partition:
             b = min(older, 3)
             self.history[channel] = [code, newest]
             lane = self.lanes[self.number % self.lane_count]
-            lane.sample(self.number & SEQ_MASK, level, a, b, code, position, slot, timestamp)
+            role = gap_role(self.number, self.lane_count) if gap_mode and not position else None
+            gap_flag = role == "carrier"
+            gap_low = role == "low" and kind == "gap"
+            count, extend = gap_code(skip)
+            lane.sample(self.number & SEQ_MASK, level, a, b, code, position, slot, timestamp,
+                        gap_flag, gap_low, kind == "gap", count, extend)
             self.records.append({
                 "epoch": self.restart_count, "number": self.number, "channel": channel,
                 "timestamp": timestamp, "level": level, "code": code, "charge": charge,
                 "lane": lane.index, "segment": lane.segment_index, "a": a, "b": b,
-                "position": position, "slot": slot})
+                "position": position, "slot": slot, "gap_flag": gap_flag, "gap_low": gap_low,
+                "gap": kind == "gap", "count": count, "extend": extend})
             self.number += 1
 
     def end_segments(self, lanes=None):
@@ -521,7 +613,9 @@ def partition_timing(words, rate_level=0, lanes=LANES, table=None, read_latency=
     busy = [0] * lanes
     gaps = []
     number = 0
+    placer = WordPlacer()
     for index, (line, slot, odd, even) in enumerate(words):
+        kind, skip, gap_mode = placer.place(slot, line & TIMESTAMP_MASK, lead=number < lanes)
         earliest = max(arrivals[index], previous_read + 1, max(lane_start[lane] for lane in range(lanes)))
         read_time = math.ceil(earliest)
         while arrived < len(words) and arrivals[arrived] <= read_time:
@@ -536,6 +630,8 @@ def partition_timing(words, rate_level=0, lanes=LANES, table=None, read_latency=
         for charge in (even, odd):
             lane = number % lanes
             bins = bins_per_sample(level, requantize(table, level, charge))
+            role = gap_role(number, lanes) if gap_mode and kind != "position" else None
+            bins += len(gap_positions(role == "carrier", role == "low", kind == "gap", gap_code(skip)[0], lanes))
             start = max(read_time + 1, lane_finish[lane])
             gaps.append((number, lane, start - lane_finish[lane] if number >= lanes else None))
             lane_start[lane] = start

@@ -36,7 +36,9 @@ def compare(expected, decoded, keys=KEYS):
 
 
 def decodable(partition):
-    """Model records that a decoder can rebuild: each epoch up to its first unended sample."""
+    """Model records that a decoder can rebuild: each epoch up to its first
+    unended sample, or its first word whose gap bins lie in an unended sample."""
+    by_number = {(r["epoch"], r["number"]): r for r in partition.records}
     result = []
     epoch = None
     stopped = False
@@ -44,7 +46,11 @@ def decodable(partition):
         if record["epoch"] != epoch:
             epoch = record["epoch"]
             stopped = False
-        if stopped or not partition.ended(record):
+        word = record["number"] // 2
+        coders = [by_number.get((epoch, n)) for n in (2 * word, 2 * word + 1)]
+        unplaced = any(r is None or ((r["gap_flag"] or r["gap_low"]) and not partition.ended(r))
+                       for r in coders if r is None or r["gap_flag"] or r["gap_low"])
+        if stopped or not partition.ended(record) or unplaced:
             stopped = True
             continue
         result.append(dict(record, epoch=epoch))
@@ -78,7 +84,8 @@ def flip_bit(streams, rng):
 # Random partition inputs
 
 def random_partition(seed, words, level_mode, lanes=model.LANES, valid_rate=1.0, skip_rate=0.0,
-                     end_rate=0.0, restart_rate=0.0, pedestal=0.5, end_packet=None):
+                     end_rate=0.0, restart_rate=0.0, pedestal=0.5, end_packet=None, longest_skip=30,
+                     slot_rate=0.0):
     rng = random.Random(seed)
     partition = model.Partition(lanes=lanes, end_packet=end_packet)
     level = rng.randrange(4) if level_mode == "runs" else level_mode
@@ -89,7 +96,7 @@ def random_partition(seed, words, level_mode, lanes=model.LANES, valid_rate=1.0,
         if rng.random() >= valid_rate:
             continue
         if rng.random() < skip_rate:
-            line += rng.randint(1, 30)
+            line += rng.randint(1, longest_skip)
         if level_mode == "runs" and rng.random() < 0.01:
             level = rng.randrange(4)
         elif level_mode == "every":
@@ -99,7 +106,8 @@ def random_partition(seed, words, level_mode, lanes=model.LANES, valid_rate=1.0,
         if rng.random() < restart_rate:
             partition.restart()
         charges = [rng.randrange(16) if rng.random() < pedestal else rng.randrange(1024) for _ in range(2)]
-        partition.word(line, line % 4, charges[1], charges[0], level)
+        slot = rng.randrange(4) if rng.random() < slot_rate else line % 4
+        partition.word(line, slot, charges[1], charges[0], level)
         written += 1
     partition.end_segments()
     return partition
@@ -128,6 +136,11 @@ def random_suite(corrupt):
     check_roundtrip("pedestal only", random_partition(27, 3000, 0, pedestal=1.0))
     check_roundtrip("LANES = 1", random_partition(28, 2000, "runs", lanes=1, end_rate=0.01))
     check_roundtrip("LANES = 3", random_partition(29, 2000, "runs", lanes=3, end_rate=0.01, skip_rate=0.02))
+    check_roundtrip("gap mode on and off", random_partition(31, 4000, "runs", skip_rate=0.003, longest_skip=3))
+    for lanes in (1, 2, 3):
+        check_roundtrip(f"long gaps, slot jumps, lane ends and restarts, LANES = {lanes}", random_partition(
+            32 + lanes, 3000, "runs", lanes=lanes, valid_rate=0.7, skip_rate=0.05, longest_skip=1100,
+            slot_rate=0.01, end_rate=0.03, restart_rate=0.004))
     for rule in ("last_group", "remainder"):
         partition = check_roundtrip(f"end packets as {rule}", random_partition(
             23, 3000, "runs", skip_rate=0.02, end_rate=0.02, end_packet=rule))
@@ -187,6 +200,12 @@ def uplink_suite():
            detail or f"{len(words)} uplink words, {sum(1 for w in words if w == 0)} padding")
 
 
+def positions_of(samples, word):
+    """Slot and timestamp of a lane-0 sample's word, one word per sample."""
+    sample = samples[word]
+    return sample["slot"], sample["timestamp"]
+
+
 def classes_of(samples, number):
     index = number // model.LANES
     if index >= len(samples):
@@ -198,13 +217,13 @@ def bare_stuffing_suite():
     samples = gen_cases.carry_samples(gen_cases.CARRY_SEED)
     lane = model.Lane(index=0, lanes=model.LANES, stuff_on_carry=False)
     for sample in samples:
-        lane.sample(sample["seq"], sample["level"], sample["a"], sample["b"], sample["code"],
-                    sample["position"], sample["slot"], sample["timestamp"])
+        gen_cases.lane_sample(lane, sample)
         if sample["idle_after"]:
             lane.end_segment()
     try:
         epoch = decoder.parse_lane_stream(model.lane_streams_of(lane.log, 1)[0])[0]
-        decoded = decoder.decode_lane(epoch, 0, model.LANES, lambda n: classes_of(samples, n))
+        decoded = decoder.decode_lane(epoch, 0, model.LANES, lambda n: classes_of(samples, n),
+                                     lambda w: positions_of(samples, w))
         expected = [{"number": 2 * i, "channel": 2 * s["slot"], "timestamp": s["timestamp"],
                      "level": s["level"], "code": s["code"]} for i, s in enumerate(samples)]
         detail = compare(expected, decoded)
@@ -226,21 +245,39 @@ def read_hex(path):
 
 def unpack_lane_input(value):
     fields = {}
-    for name, width in reversed((("idle_after", 1), ("position", 1), ("slot", 2), ("timestamp", 10),
-                                 ("seq", 12), ("level", 2), ("a", 2), ("b", 2), ("code", 5))):
+    for name, width in reversed((("gap_flag", 1), ("gap_low", 1), ("idle_after", 1), ("position", 1), ("slot", 2),
+                                 ("place", 10), ("seq", 12), ("level", 2), ("a", 2), ("b", 2), ("code", 5))):
         fields[name] = value & ((1 << width) - 1)
         value >>= width
     return fields
 
 
+def lane_timestamps(inputs):
+    """Timestamps of lane-0 inputs, one word per sample, from the place field:
+    the timestamp of a position event, else the step minus 2 (all ones for a
+    contiguous word)."""
+    timestamp = None
+    for sample in inputs:
+        if sample["position"]:
+            timestamp = sample["place"]
+        elif timestamp is None:
+            raise ValueError("lane input starts without a position event")
+        else:
+            step = 1 if sample["place"] == 0x3FF else sample["place"] + 2
+            timestamp = (timestamp + step) % 1024
+        sample["timestamp"] = timestamp
+    return inputs
+
+
 def lane_case_suite(folder, results):
     for name, (_, lane) in results["lane"].items():
-        inputs = [unpack_lane_input(v) for v in read_hex(os.path.join(folder, f"{name}.in.hex"))]
+        inputs = lane_timestamps([unpack_lane_input(v) for v in read_hex(os.path.join(folder, f"{name}.in.hex"))])
         events = read_hex(os.path.join(folder, f"{name}.events.hex"))
         data = [(v >> 16, v & 0xFFFF) for v in read_hex(os.path.join(folder, f"{name}.data.hex"))]
         try:
             epoch = decoder.parse_events_and_data(events, data)
-            decoded = decoder.decode_lane(epoch, 0, model.LANES, lambda n: classes_of(inputs, n))
+            decoded = decoder.decode_lane(epoch, 0, model.LANES, lambda n: classes_of(inputs, n),
+                                         lambda w: positions_of(inputs, w))
         except decoder.DecodeError as error:
             report(f"{name} files", False, str(error))
             continue

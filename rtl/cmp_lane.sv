@@ -18,9 +18,10 @@ module cmp_lane #(
   input  logic [1:0]  smp_a,
   input  logic [1:0]  smp_b,
   input  logic        smp_position,
+  input  logic        smp_gap_flag,
+  input  logic        smp_gap_low,
   input  logic [1:0]  smp_slot,
-  input  logic [9:0]  smp_timestamp,
-  input  logic [11:0] smp_seq,
+  input  logic [9:0]  smp_place,
   output logic [15:0] lane_data,
   output logic        lane_valid,
   input  logic        lane_ready,
@@ -50,7 +51,8 @@ module cmp_lane #(
   logic        packer_busy;
 
   cmp_binarizer #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .LANE_INDEX (LANE_INDEX)
   ) u_binarizer (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -62,9 +64,10 @@ module cmp_lane #(
     .smp_a         (smp_a),
     .smp_b         (smp_b),
     .smp_position  (smp_position),
+    .smp_gap_flag  (smp_gap_flag),
+    .smp_gap_low   (smp_gap_low),
     .smp_slot      (smp_slot),
-    .smp_timestamp (smp_timestamp),
-    .smp_seq       (smp_seq),
+    .smp_place     (smp_place),
     .init_busy     (init_busy),
     .queue_space   (queue_space),
     .event_full    (event_full),

@@ -425,8 +425,8 @@ module cmp_lane_packer (
   // Whenever no word was shown, both entries and both valid bits are written
   // alike, which makes the pick harmless. Reset and restart only clear
   // flops here, so a word may still be shown in the first reset cycle and in
-  // the restart cycle. It is dropped on both sides, because the top flushes
-  // its lane inputs over those cycles.
+  // the restart cycle. The partition masks lane_valid at its ports over
+  // those cycles.
   logic        ready_seen;
   logic        shown;
   logic        taken;

@@ -44,7 +44,8 @@ module cmp_lost_snapshot (
   );
 
   // Capture the count on a new request and clear it if asked. request_clear
-  // is stable while request is high, so it is read here directly.
+  // is stable while request is high, and a core reset leaves it alone, so it
+  // is read here directly.
   logic capture;
 
   assign capture = request_adc && !acknowledge;
@@ -68,6 +69,15 @@ module cmp_lost_snapshot (
     end
   end
 
+  // Keep the clear bit through a core reset. The reset drops request while
+  // the adc side may still read the bit, and the minimum reset length lets
+  // the adc side see request fall before the next launch can change it.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !request && !acknowledge_core) begin
+      request_clear <= clear_pending;
+    end
+  end
+
   // Run the four-phase handshake without pause on the core side
   logic launch;
   logic complete;
@@ -84,13 +94,11 @@ module cmp_lost_snapshot (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       request <= 1'b0;
-      request_clear <= 1'b0;
       clear_pending <= 1'b0;
       lost_snapshot <= '0;
     end else begin
       if (launch) begin
         request <= 1'b1;
-        request_clear <= clear_pending;
       end else if (complete) begin
         request <= 1'b0;
       end

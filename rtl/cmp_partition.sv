@@ -159,9 +159,10 @@ module cmp_partition #(
   logic [LANES-1:0][1:0]  smp_a;
   logic [LANES-1:0][1:0]  smp_b;
   logic [LANES-1:0]       smp_position;
+  logic [LANES-1:0]       smp_gap_flag;
+  logic [LANES-1:0]       smp_gap_low;
   logic [LANES-1:0][1:0]  smp_slot;
-  logic [LANES-1:0][9:0]  smp_timestamp;
-  logic [LANES-1:0][11:0] smp_seq;
+  logic [LANES-1:0][9:0]  smp_place;
 
   cmp_sample_dispatch #(
     .LANES (LANES)
@@ -185,12 +186,14 @@ module cmp_partition #(
     .smp_a           (smp_a),
     .smp_b           (smp_b),
     .smp_position    (smp_position),
+    .smp_gap_flag    (smp_gap_flag),
+    .smp_gap_low     (smp_gap_low),
     .smp_slot        (smp_slot),
-    .smp_timestamp   (smp_timestamp),
-    .smp_seq         (smp_seq)
+    .smp_place       (smp_place)
   );
 
   // Code the samples
+  logic [LANES-1:0] packer_valid;
   logic [LANES-1:0] lane_busy;
   logic [LANES-1:0] bin_coded;
   logic [LANES-1:0] bin_waiting;
@@ -210,17 +213,26 @@ module cmp_partition #(
       .smp_a         (smp_a[lane]),
       .smp_b         (smp_b[lane]),
       .smp_position  (smp_position[lane]),
+      .smp_gap_flag  (smp_gap_flag[lane]),
+      .smp_gap_low   (smp_gap_low[lane]),
       .smp_slot      (smp_slot[lane]),
-      .smp_timestamp (smp_timestamp[lane]),
-      .smp_seq       (smp_seq[lane]),
+      .smp_place     (smp_place[lane]),
       .lane_data     (lane_data[lane * 16 +: 16]),
-      .lane_valid    (lane_valid[lane]),
+      .lane_valid    (packer_valid[lane]),
       .lane_ready    (lane_ready[lane]),
       .busy          (lane_busy[lane]),
       .bin_coded     (bin_coded[lane]),
       .bin_waiting   (bin_waiting[lane])
     );
   end
+
+  // Hold the lane streams in the restart cycle and in a core reset. The
+  // lanes see both a cycle late, so the raw port inputs mask the words
+  // that the packers still offer then.
+  logic lanes_open;
+
+  assign lanes_open = core_rst_n && core_reset_n && !restart && !restart_seen;
+  assign lane_valid = packer_valid & {LANES{lanes_open}};
 
   // Carry the lost count into the core domain
   logic        lost_clear_request;

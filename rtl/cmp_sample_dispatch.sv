@@ -25,12 +25,14 @@ module cmp_sample_dispatch #(
   output logic [LANES-1:0][1:0]  smp_a,
   output logic [LANES-1:0][1:0]  smp_b,
   output logic [LANES-1:0]       smp_position,
+  output logic [LANES-1:0]       smp_gap_flag,
+  output logic [LANES-1:0]       smp_gap_low,
   output logic [LANES-1:0][1:0]  smp_slot,
-  output logic [LANES-1:0][9:0]  smp_timestamp,
-  output logic [LANES-1:0][11:0] smp_seq
+  output logic [LANES-1:0][9:0]  smp_place
 );
 
   localparam int DEPTH = 5;
+  localparam int GAP_RUN = 256;
 
   typedef struct packed {
     logic [9:0] timestamp;
@@ -106,17 +108,32 @@ module cmp_sample_dispatch #(
     .b_odd     (b_odd)
   );
 
-  // Check that the head word follows the word before it. The timestamp
-  // counts adc_clk cycles and every cycle carries the next slot, so the next
-  // word has slot + 1 and timestamp + 1 whatever its slot.
-  logic        first_word;
+  // Place the head word against the word before it. The timestamp counts
+  // adc_clk cycles and every cycle carries the next slot, so a word after
+  // a step of d cycles has slot + d. A step of 1 is contiguous. In gap mode
+  // a step of 2 to 1023 is a gap coded in the lanes. Any other word starts
+  // a position event, which turns gap mode on until GAP_RUN contiguous
+  // words in a row have passed, so that a full-rate stream carries no gap
+  // bins. Every word that holds a lane's first sample after a restart
+  // starts a position event, so that its restart packet gives the position.
+  logic [1:0]  lead_words;
+  logic        gap_mode;
+  logic [7:0]  contiguous_run;
   logic [1:0]  previous_slot;
   logic [9:0]  previous_timestamp;
+  logic [9:0]  step;
+  logic [9:0]  skip;
+  logic        slot_follows;
+  logic        contiguous;
+  logic        gap;
   logic        position;
 
-  assign position = first_word
-                 || head.slot != previous_slot + 2'd1
-                 || head.timestamp != previous_timestamp + 10'd1;
+  assign step = head.timestamp - previous_timestamp;
+  assign skip = step - 10'd2;
+  assign slot_follows = head.slot == previous_slot + step[1:0];
+  assign contiguous = step == 10'd1;
+  assign gap = step > 10'd1;
+  assign position = (lead_words != 2'd0) || !slot_follows || !(contiguous || (gap_mode && gap));
 
   // Pick the target lanes. Sample n goes to lane n mod LANES, and with one
   // lane the two samples of a word go in two cycles.
@@ -126,6 +143,9 @@ module cmp_sample_dispatch #(
   logic [11:0]      seq;
   logic [LANES-1:0] targeted;
   logic [LANES-1:0] takes_odd;
+  logic [LANES-1:0][11:0] lane_seq;
+  logic [LANES-1:0] carries_gap;
+  logic [LANES-1:0] carries_low;
   logic             lanes_ready;
   logic             fire;
 
@@ -135,6 +155,24 @@ module cmp_sample_dispatch #(
     for (int lane = 0; lane < LANES; lane++) begin
       targeted[lane] = lane_even == 2'(lane) || lane_odd == 2'(lane);
       takes_odd[lane] = (LANES == 1) ? second_half : lane_odd == 2'(lane);
+      lane_seq[lane] = seq + {11'd0, takes_odd[lane]};
+    end
+  end
+
+  // Pick the samples that code the word's gap. Sample 2w + (w mod 2) of
+  // word w carries the flag and the skip count's upper bits, the other
+  // sample the lower bits and any extension, so that the lanes share the gap
+  // bins evenly. A single lane codes them all with the even sample, because
+  // the decoder needs the word's slot before either sample.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (LANES == 1) begin
+        carries_gap[lane] = !lane_seq[lane][0];
+        carries_low[lane] = 1'b0;
+      end else begin
+        carries_gap[lane] = lane_seq[lane][0] == lane_seq[lane][1];
+        carries_low[lane] = lane_seq[lane][0] != lane_seq[lane][1];
+      end
     end
   end
 
@@ -150,11 +188,12 @@ module cmp_sample_dispatch #(
       smp_code[lane] = takes_odd[lane] ? head.code_odd : head.code_even;
       smp_a[lane] = takes_odd[lane] ? a_odd : a_even;
       smp_b[lane] = takes_odd[lane] ? b_odd : b_even;
-      smp_seq[lane] = seq + {11'd0, takes_odd[lane]};
       smp_level[lane] = head.level;
       smp_position[lane] = position;
+      smp_gap_flag[lane] = carries_gap[lane] && gap_mode && !position;
+      smp_gap_low[lane] = carries_low[lane] && gap_mode && !position && gap;
       smp_slot[lane] = head.slot;
-      smp_timestamp[lane] = head.timestamp;
+      smp_place[lane] = position ? head.timestamp : skip;
     end
   end
 
@@ -164,7 +203,9 @@ module cmp_sample_dispatch #(
       lane_even <= 2'd0;
       second_half <= 1'b0;
       seq <= '0;
-      first_word <= 1'b1;
+      lead_words <= (LANES == 3) ? 2'd2 : 2'd1;
+      gap_mode <= 1'b0;
+      contiguous_run <= '0;
       previous_slot <= 2'd0;
       previous_timestamp <= '0;
     end else begin
@@ -177,7 +218,18 @@ module cmp_sample_dispatch #(
       if (pop) begin
         lane_even <= (lane_odd == 2'(LANES - 1)) ? 2'd0 : lane_odd + 2'd1;
         seq <= seq + 12'd2;
-        first_word <= 1'b0;
+        if (lead_words != 2'd0) begin
+          lead_words <= lead_words - 2'd1;
+        end
+        if (position || !contiguous) begin
+          gap_mode <= 1'b1;
+          contiguous_run <= '0;
+        end else if (contiguous_run == 8'(GAP_RUN - 1)) begin
+          gap_mode <= 1'b0;
+          contiguous_run <= '0;
+        end else begin
+          contiguous_run <= contiguous_run + 8'd1;
+        end
         previous_slot <= head.slot;
         previous_timestamp <= head.timestamp;
       end

@@ -29,9 +29,10 @@ module cmp_lane_tb;
   logic [1:0]  smp_a = '0;
   logic [1:0]  smp_b = '0;
   logic        smp_position = 1'b0;
+  logic        smp_gap_flag = 1'b0;
+  logic        smp_gap_low = 1'b0;
   logic [1:0]  smp_slot = '0;
-  logic [9:0]  smp_timestamp = '0;
-  logic [11:0] smp_seq = '0;
+  logic [9:0]  smp_place = '0;
   logic [15:0] lane_data;
   logic        lane_valid;
   logic        lane_ready = 1'b0;
@@ -55,9 +56,10 @@ module cmp_lane_tb;
     .smp_a         (smp_a),
     .smp_b         (smp_b),
     .smp_position  (smp_position),
+    .smp_gap_flag  (smp_gap_flag),
+    .smp_gap_low   (smp_gap_low),
     .smp_slot      (smp_slot),
-    .smp_timestamp (smp_timestamp),
-    .smp_seq       (smp_seq),
+    .smp_place     (smp_place),
     .lane_data     (lane_data),
     .lane_valid    (lane_valid),
     .lane_ready    (lane_ready),
@@ -281,7 +283,9 @@ module cmp_lane_tb;
 
   // Sample driver
   task automatic send_sample(input logic [39:0] line);
-    {smp_position, smp_slot, smp_timestamp, smp_seq, smp_level, smp_a, smp_b, smp_code} = line[35:0];
+    {smp_gap_flag, smp_gap_low} = line[38:37];
+    {smp_position, smp_slot, smp_place} = line[35:23];
+    {smp_level, smp_a, smp_b, smp_code} = line[10:0];
     smp_valid = 1'b1;
     do begin
       @(posedge clk);
@@ -346,7 +350,7 @@ module cmp_lane_tb;
   function automatic int count_lines(input string kind);
     int n = 0;
     while (n < MAX_LINES) begin
-      if (kind == "in" && samples[n][39:37] != 3'd0) break;
+      if (kind == "in" && samples[n][39]) break;
       if (kind == "events" && expected_events[n][16]) break;
       if (kind == "data" && expected_data[n][20]) break;
       n++;

@@ -135,6 +135,11 @@ module cmp_partition_tb;
   word_t current;
   int    current_half = 2;
   bit    current_position;
+  bit    current_gap;
+  bit    current_gap_mode;
+  int    current_skip;
+  bit    gap_mode = 1'b0;
+  int    contiguous_run = 0;
   int    lane_bins[3] = '{0, 0, 0};
   int    checked_samples = 0;
 
@@ -143,13 +148,17 @@ module cmp_partition_tb;
   function automatic void model_restart();
     sample_number = 0;
     first_word = 1'b1;
+    gap_mode = 1'b0;
+    contiguous_run = 0;
     for (int channel = 0; channel < 8; channel++) begin
       history[channel] = '{0, 0};
     end
     if (current_half == 1) begin
       current_half = 0;
       current_position = 1'b1;
+      current_gap_mode = 1'b0;
       first_word = 1'b0;
+      gap_mode = 1'b1;
     end
   endfunction
 
@@ -162,6 +171,13 @@ module cmp_partition_tb;
     int channel;
     int a;
     int b;
+    int step;
+    bit carrier;
+    bit low;
+    int count;
+    bit expect_flag;
+    bit expect_low;
+    int place;
     if (current_half == 2) begin
       if (sent.size() == 0) begin
         fail("sample handed over with no word sent");
@@ -169,9 +185,22 @@ module cmp_partition_tb;
       end
       current = sent.pop_front();
       current_half = 0;
-      current_position = first_word
-                      || current.slot != (previous_slot + 1) % 4
-                      || current.timestamp != (previous_timestamp + 1) % 1024;
+      step = (current.timestamp - previous_timestamp + 1024) % 1024;
+      current_gap = step != 1;
+      current_skip = step - 2;
+      current_gap_mode = gap_mode;
+      current_position = first_word || sample_number < LANES
+                      || current.slot != (previous_slot + step) % 4
+                      || !(step == 1 || (gap_mode && step >= 2));
+      if (current_position || step != 1) begin
+        gap_mode = 1'b1;
+        contiguous_run = 0;
+      end else if (contiguous_run == 255) begin
+        gap_mode = 1'b0;
+        contiguous_run = 0;
+      end else begin
+        contiguous_run++;
+      end
       first_word = 1'b0;
       previous_slot = current.slot;
       previous_timestamp = current.timestamp;
@@ -188,19 +217,31 @@ module cmp_partition_tb;
       fail($sformatf("sample %0d level %0d below the rate level %0d", sample_number, level, current.level));
     end
     code = requantize(level, charge);
+    place = current_position ? current.timestamp : current_gap ? current_skip : 10'h3FF;
     a = (history[channel][0] > 3) ? 3 : history[channel][0];
     b = (history[channel][1] > 3) ? 3 : history[channel][1];
     if (dut.smp_code[lane] != 5'(code) || dut.smp_level[lane] != 2'(level)
         || dut.smp_a[lane] != 2'(a) || dut.smp_b[lane] != 2'(b)
         || dut.smp_position[lane] != current_position || dut.smp_slot[lane] != 2'(current.slot)
-        || dut.smp_timestamp[lane] != 10'(current.timestamp)
-        || dut.smp_seq[lane] != 12'(sample_number)) begin
-      fail($sformatf("sample %0d lane %0d: got code %0d level %0d a %0d b %0d pos %0d slot %0d ts %0d seq %0d, expected %0d %0d %0d %0d %0d %0d %0d %0d",
+        || dut.smp_place[lane] != 10'(place)
+        || dut.u_dispatch.lane_seq[lane] != 12'(sample_number)) begin
+      fail($sformatf("sample %0d lane %0d: got code %0d level %0d a %0d b %0d pos %0d slot %0d place %0d seq %0d, expected %0d %0d %0d %0d %0d %0d %0d %0d",
                      sample_number, lane, dut.smp_code[lane], dut.smp_level[lane], dut.smp_a[lane],
-                     dut.smp_b[lane], dut.smp_position[lane], dut.smp_slot[lane], dut.smp_timestamp[lane],
-                     dut.smp_seq[lane], code, level, a, b, current_position, current.slot,
-                     current.timestamp, sample_number % 4096));
+                     dut.smp_b[lane], dut.smp_position[lane], dut.smp_slot[lane], dut.smp_place[lane],
+                     dut.u_dispatch.lane_seq[lane], code, level, a, b, current_position, current.slot,
+                     place, sample_number % 4096));
     end
+    carrier = (LANES == 1) ? (sample_number % 2 == 0) : (sample_number % 2 == (sample_number / 2) % 2);
+    low = LANES > 1 && !carrier;
+    count = (current_skip > 14) ? 15 : current_skip;
+    expect_flag = carrier && current_gap_mode && !current_position;
+    expect_low = low && current_gap_mode && !current_position && current_gap;
+    if (dut.smp_gap_flag[lane] != expect_flag || dut.smp_gap_low[lane] != expect_low) begin
+      fail($sformatf("sample %0d lane %0d: gap flag %0d low %0d, expected %0d %0d",
+                     sample_number, lane, dut.smp_gap_flag[lane], dut.smp_gap_low[lane], expect_flag, expect_low));
+    end
+    if (expect_flag) lane_bins[lane] += !current_gap ? 1 : (LANES == 1) ? ((count == 15) ? 15 : 5) : 3;
+    if (expect_low) lane_bins[lane] += (count == 15) ? 12 : 2;
     history[channel][1] = history[channel][0];
     history[channel][0] = code;
     lane_bins[lane] += (code == 0) ? 1 : 1 + MAGNITUDE_BITS[level];
