@@ -266,3 +266,19 @@ floorplan-tables:
 	FLOORPLAN_ODB=$(CHECKS_TOP_ODB) FLOORPLAN_GUIDES=$(FLOORPLAN_GUIDES) FLOORPLAN_FASTROUTE=flow/iquique_cmp/fastroute.tcl \
 	  FLOORPLAN_DOC=doc FLOORPLAN_RUN=$(FLOORPLAN_RUN) FLOORPLAN_TARGET=floorplan-tables \
 	  openroad -no_init -no_splash -threads 1 -exit flow/checks/floorplan_tables.tcl
+
+# Read-pointer crossing bound of both modes against the core and link
+# periods and the skew limit, and the same check seen failing on a copy
+# with the common 8 ns crossing bound
+.PHONY: read-pointer-bound read-pointer-bound-bad-input
+READ_POINTER_SDC = constraints/iquique_cmp/func.sdc constraints/iquique_cmp/shift.sdc
+READ_POINTER_BAD = $(CHECKS_OUT)/read_pointer_bound_bad
+
+read-pointer-bound:
+	$(PYTHON) flow/checks/read_pointer_bound.py --func constraints/iquique_cmp/func.sdc $(READ_POINTER_SDC)
+
+read-pointer-bound-bad-input:
+	mkdir -p $(READ_POINTER_BAD)
+	sed 's/^set read_pointer_bound .*/set read_pointer_bound 8.0/' constraints/iquique_cmp/func.sdc > $(READ_POINTER_BAD)/func.sdc
+	sh flow/checks/expect_fail.sh $(READ_POINTER_BAD)/check.log "is not below 2.589 ns" -- \
+	  $(PYTHON) flow/checks/read_pointer_bound.py --func constraints/iquique_cmp/func.sdc $(READ_POINTER_BAD)/func.sdc

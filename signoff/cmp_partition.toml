@@ -42,7 +42,7 @@ reason = "Each side's reset reaches the other side only through a two-flop reset
 [[crossing]]
 scheme = "qualified"
 from = ["u_lost.held_count", "u_lost.request_clear"]
-reason = "The adc side holds the lost count stable while the handshake's acknowledge is high, and the core side captures it only on the synchronized acknowledge; the clear request is held with the request, and the adc side reads it only on the synchronized request."
+reason = "The adc side holds the lost count stable while the handshake's acknowledge is high, and the core side captures it only on the synchronized acknowledge; the clear request is loaded only with a new request and kept through a core reset, and the adc side reads it only on the synchronized request."
 
 [[mode]]
 name = "func"

@@ -65,7 +65,9 @@ set core_inputs [get_ports {core_rst_n restart lane_ready* cfg_valid cfg_write c
 set_input_delay {*}$core_reference -max $core_input_budget $core_inputs
 set_input_delay {*}$core_reference -min 0.0 $core_inputs
 
-# Core outputs
+# Core outputs. restart and core_rst_n also reach lane_valid through the
+# lanes' mask, so that path through the partition gets what the two budgets
+# leave of the period, about 1.65 ns.
 set core_outputs [get_ports {lane_data* lane_valid* cfg_rdata* cfg_rvalid status_busy status_lost scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_reference -max $core_output_budget $core_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_outputs
@@ -124,7 +126,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks core_clk] -to $lost_request_sync
 
 # Lost-count clear flag, core to adc. The adc side reads it only while the
-# synchronized request is high, when it is stable. It reaches the held count
+# synchronized request is high, when it is stable, since it is loaded only
+# with a new request and a core reset leaves it alone. It reaches the held count
 # and the lost counter through their clock gates' enables, so the bound
 # runs from the flag's register to every adc_clk endpoint.
 set lost_clear_flag [get_cells *u_lost.request_clear*]

@@ -86,8 +86,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 # Lost-count request: no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to $lost_request_sync
 
-# Lost-count clear flag, core to adc, stable while the adc side reads it.
-# It reaches adc_clk endpoints through clock gate enables too.
+# Lost-count clear flag, core to adc, stable while the adc side reads it,
+# since a core reset leaves it alone. It reaches adc_clk endpoints through
+# clock gate enables too.
 set lost_clear_flag [get_cells *u_lost.request_clear*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $lost_clear_flag -to [get_clocks adc_clk]
 # Lost-count clear flag: no hold check across asynchronous clocks

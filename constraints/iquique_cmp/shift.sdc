@@ -95,8 +95,15 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 # Output-buffer write pointer: no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [crossing_pins {u_output_buffer.g_write_sync*.first_stage*/D}]
 
-# Output-buffer read pointer, link to core, Gray coded
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to [crossing_pins {u_output_buffer.g_read_sync*.first_stage*/D}]
+# Output-buffer read pointer, link to core, Gray coded. The rate monitor
+# precomputes its compares for the second stage's present value and the
+# next Gray code only, so two steps of the pointer, 12.5 ns apart, must
+# never reach one core edge together. The bits' arrivals must differ by
+# less than 12.5 - 8.51 = 3.99 ns. A 2.5 ns bound leaves 1.4 ns for the
+# skew of the launch flops on link_clk and of the first stages on core_clk,
+# 0.7 ns each at the specification's limit.
+set read_pointer_bound 2.5
+set_max_delay $read_pointer_bound -ignore_clock_latency -from [get_clocks link_clk] -to [crossing_pins {u_output_buffer.g_read_sync*.first_stage*/D}]
 # Output-buffer read pointer: no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks link_clk] -to [crossing_pins {u_output_buffer.g_read_sync*.first_stage*/D}]
 
