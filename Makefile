@@ -69,7 +69,8 @@ floorplan-check-partition: partition-ci
 
 # Landing check
 ci: model-test bench coverage mutants fourstate fourstate-bad-input rate-bound rate-bound-bad-input \
-  rate-monitor-proof rate-monitor-proof-bad-input partition-ci \
+  port-stages port-stages-bad-input lost-clear lost-clear-bad-input gap-bins-bad-input \
+  rate-monitor-proof rate-monitor-proof-bad-input read-pointer-bound read-pointer-bound-bad-input partition-ci \
   floorplan-check-partition spares-bad-input early-partition early-top antenna-strict-bad-input
 
 # Hand-off views of both levels: GDS, LEF with the antenna areas of its
@@ -275,7 +276,8 @@ signoff-checks: handoff
 	  fourstate-bad-input rate-bound rate-bound-bad-input port-stages port-stages-bad-input handoff-check handoff-check-bad-input \
 	  clock-regions clock-regions-bad-input top-long-nets \
 	  antenna-strict antenna-strict-bad-input top-port-budget top-port-budget-bad-input \
-	  rate-monitor-proof rate-monitor-proof-bad-input
+	  rate-monitor-proof rate-monitor-proof-bad-input read-pointer-bound read-pointer-bound-bad-input \
+	  lost-clear lost-clear-bad-input gap-bins-bad-input
 
 # Release bars on the same layouts: make -j4 signoff release. A release
 # run compares its figures with runs/signoff.csv and may not write it, so

@@ -98,6 +98,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=occupancy",
       "+test=fixed_l0",
       "+test=fixed_l3",
       "+test=gaps_l1_same_context",
@@ -106,8 +107,7 @@
       "+test=resets_alone",
       "+test=resets_together",
       "+test=config",
-      "+test=lost",
-      "+test=clear_window",
+      "+test=lost_clear_window",
       "+test=backpressure_lane_sweep"
     ]
   },

@@ -79,10 +79,10 @@
     "instance": "dut.u_partition0",
     "plusargs": [
       "+test=workload",
+      "+test=occupancy",
       "+test=fixed_l0",
       "+test=fixed_l3",
-      "+test=gaps_l1",
-      "+test=same_context",
+      "+test=gaps_l1_same_context",
       "+test=gating",
       "+test=levels",
       "+test=resets_alone",

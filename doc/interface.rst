@@ -544,9 +544,9 @@ Core-domain access in flight when              The access ends either with a two
                                                core side executed the read, before the reset cleared it, and an
                                                OKAY write had landed before the reset. A read never returns a value
                                                that the register did not hold. A counter clear is the exception: it
-                                               takes effect whole once its request has reached the adc side, even
-                                               if the write then ends with ERROR (see `Counter clear and the lost
-                                               flag`_).
+                                               takes effect whole once its request has reached the adc side, so it
+                                               can take effect after an ERROR and be cancelled after an OKAY (see
+                                               `Counter clear and the lost flag`_).
 AHB access to a partition whose gate is        The gate opens while the access is pending and ``cfg_valid`` rises
 closed                                         only after the gate has passed an edge. The access completes with
                                                its normal result and more wait states.

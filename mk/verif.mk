@@ -1,6 +1,7 @@
 # Coverage and four-state targets
 
-.PHONY: coverage fourstate fourstate-bad-input rate-bound rate-bound-bad-input port-stages port-stages-bad-input
+.PHONY: coverage fourstate fourstate-bad-input rate-bound rate-bound-bad-input port-stages port-stages-bad-input \
+  lost-clear lost-clear-bad-input gap-bins-bad-input
 
 PARTITION_SIGNOFF ?= signoff/cmp_partition.toml
 TOP_SIGNOFF ?= signoff/iquique_cmp_early.toml
@@ -47,9 +48,11 @@ rate-bound-bad-input: rate-bound
 
 # Every run with probes on the partition pins and the top's lane inputs:
 # each lane word reaches its lane input once, in order and unchanged, one
-# port-stage edge later, and each configuration answer comes two partition
-# edges after its request. The checks are seen failing on a stage of two
-# edges, an answer after three and wait-state bounds below the table's.
+# port-stage edge later, each configuration answer comes two partition
+# edges after its request, and no lane word moves at the pins in a restart
+# or core reset cycle. The checks are seen failing on a stage of two edges,
+# an answer after three, wait-state bounds below the table's and a lane
+# hold that starts one edge early.
 PORT_STAGES_OUT ?= build/port_stages
 
 port-stages: bench
@@ -65,6 +68,42 @@ port-stages-bad-input: port-stages
 	$(PYTHON) tb/run_probed.py --check port_stages --bench $(RATE_BOUND_BENCH) --out $(PORT_STAGES_OUT)/bad_bounds \
 	  --built $(PORT_STAGES_OUT)/all --runs +test=config --extra +wait_bounds=4,6 \
 	  --expect-fail "access timing: top register"
+	$(PYTHON) tb/run_probed.py --check port_stages --bench $(RATE_BOUND_BENCH) --out $(PORT_STAGES_OUT)/bad_hold \
+	  --built $(PORT_STAGES_OUT)/all --runs +test=resets_together --extra +lane_hold_lead=1 \
+	  --expect-fail "edge(s) before a"
+
+# Every run with a probe on each partition's lost-count snapshot: the clear
+# bit that the adc side reads does not change while the adc side's request
+# is high, a core reset included, and a clear that meets a core reset takes
+# effect exactly when the adc side has taken it. The checks are seen failing
+# when the window is held 100 ns past the fall of that request, which takes
+# in the launch of the request after a clear, and when the clear sweep
+# expects a word lost after each clear.
+LOST_CLEAR_OUT ?= build/lost_clear
+
+lost-clear: bench
+	$(PYTHON) tb/run_probed.py --check lost_clear --bench $(RATE_BOUND_BENCH) --out $(LOST_CLEAR_OUT)/all
+
+lost-clear-bad-input: lost-clear
+	$(PYTHON) tb/run_probed.py --check lost_clear --bench $(RATE_BOUND_BENCH) --out $(LOST_CLEAR_OUT)/bad_input \
+	  --built $(LOST_CLEAR_OUT)/all --runs +test=lost_clear_window --extra +lost_clear_hold_ns=100 \
+	  --expect-fail "after the adc side's request fell"
+	$(PYTHON) tb/run_probed.py --check lost_clear --bench $(RATE_BOUND_BENCH) --out $(LOST_CLEAR_OUT)/bad_since \
+	  --built $(LOST_CLEAR_OUT)/all --runs +test=lost_clear_window --extra +clear_lost_since=2 \
+	  --expect-fail "neither the whole clear nor none"
+
+# The bins counters against the gap bins of the specification's word
+# placement, seen failing on sign-off's bench when gap mode is taken to end
+# after 255 contiguous words instead of 256
+GAP_BINS_OUT ?= build/gap_bins
+
+gap-bins-bad-input: bench
+	mkdir -p $(GAP_BINS_OUT)
+	$(RATE_BOUND_BENCH)/obj/bench +verilator+seed+1 +test=gaps_l1_same_context +gap_run=255 \
+	  > $(GAP_BINS_OUT)/bad_run.log 2>&1; \
+	  grep -q "BENCH FAIL.*segments: partition 0 lane 0 coded" $(GAP_BINS_OUT)/bad_run.log \
+	  || { echo "gap-bins-bad-input: FAIL, no bins count fault in $(GAP_BINS_OUT)/bad_run.log"; exit 1; }
+	@echo "gap-bins-bad-input: failed as expected, lane 0 bins against a gap mode of 255 words"
 
 # The rate monitor's registered compares proved against the specification's
 # level rule by k-induction (tb/formal/rate_monitor_proof.sby), and the same

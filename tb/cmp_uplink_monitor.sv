@@ -47,6 +47,9 @@ module cmp_uplink_monitor
   int level_packets_at [STREAMS][4];
   int level_changes;
   longint words_seen;
+  longint link_edges;
+  longint words_at_mark;
+  longint edges_at_mark;
   realtime last_word_time;
   bit watch_position [PARTITIONS];
   int watched_timestamp [PARTITIONS];
@@ -62,6 +65,9 @@ module cmp_uplink_monitor
     was_in_reset = 1'b1;
     reset_since = 0.0;
     words_seen = 0;
+    link_edges = 0;
+    words_at_mark = 0;
+    edges_at_mark = 0;
     last_word_time = 0.0;
     level_changes = 0;
     for (int k = 0; k < STREAMS; k++) begin
@@ -130,6 +136,25 @@ module cmp_uplink_monitor
     for (int k = 0; k < STREAMS; k++)
       if (segment_open[k] || in_packet) return 1'b0;
     return 1'b1;
+  endfunction
+
+  // Uplink words and link cycles since a mark, for a case's busy share
+  function automatic void mark();
+    words_at_mark = words_seen;
+    edges_at_mark = link_edges;
+  endfunction
+
+  function automatic longint words_since_mark();
+    return words_seen - words_at_mark;
+  endfunction
+
+  function automatic real busy_since_mark(string what);
+    real share;
+    share = (link_edges == edges_at_mark) ? 0.0
+            : real'(words_seen - words_at_mark) / real'(link_edges - edges_at_mark);
+    note($sformatf("uplink: %s: %0d words in %0d link cycles, busy %0.1f%%", what, words_seen - words_at_mark,
+                   link_edges - edges_at_mark, 100.0 * share));
+    return share;
   endfunction
 
   function automatic void watch(int partition);
@@ -252,8 +277,8 @@ module cmp_uplink_monitor
       current_level[k] = level;
       level_packets_at[k][level]++;
     end
-    // A watched word that follows the word before it in slot and timestamp
-    // starts its lane's segment with a level event alone
+    // A watched word placed by its step from the word before, contiguous or
+    // a gap in gap mode, starts its lane's segment with a level event alone
     if (level_event && !position_event && watch_position[partition]) begin
       watch_position[partition] = 1'b0;
       watched_contiguous[partition] = 1'b1;
@@ -311,6 +336,7 @@ module cmp_uplink_monitor
   always @(posedge link_clk) begin
     bit in_reset;
     in_reset = !core_rst_n || !link_rst_n;
+    link_edges++;
     if (armed) begin
       if (in_reset && !was_in_reset) reset_since = $realtime;
       if ($isunknown(uplink_valid) || (uplink_valid && $isunknown(uplink_data)))

@@ -166,6 +166,16 @@ module iquique_cmp_tb;
   cmp_port_stage_check u_port_stages (
     .core_clk (core_clk)
   );
+
+  cmp_lane_hold_check u_lane_hold (
+    .core_clk (core_clk)
+  );
+`endif
+
+  // The clear bit of every lost-count snapshot against the adc side's
+  // request, built in by tb/run_probed.py alone (make lost-clear)
+`ifdef LOST_CLEAR_CHECK
+  cmp_lost_clear_check u_lost_clear ();
 `endif
 
   // Clocks, each with its own start phase
@@ -251,6 +261,22 @@ module iquique_cmp_tb;
   end
 
   always @(posedge link_rst_n) last_restart = $realtime;
+
+  // Timestamps count from the release of adc_rst_n, and the slot from the
+  // ADC array's own cycle. Keep the adc_clk cycle of the last release.
+  longint adc_release_cycle;
+
+  initial adc_release_cycle = 0;
+
+  always @(posedge adc_rst_n) adc_release_cycle = u_adc.cycle;
+
+  // A word after an adc reset keeps its slot in step with its timestamp
+  // only when the two releases lie a multiple of 4 adc_clk cycles apart.
+  // Only then may the partition place it by its step instead of a position
+  // event.
+  function automatic bit slot_in_step(longint release_before);
+    return (adc_release_cycle - release_before) % 4 == 0;
+  endfunction
 
   task automatic wait_core_cycles(input int count);
     repeat (count) @(posedge core_clk);
@@ -671,6 +697,85 @@ module iquique_cmp_tb;
     $display("FIGURE lane_bins_per_cycle %0.6f", lowest_ratio);
     $display("FIGURE lost_samples %0d", lost_total);
     $display("FIGURE drain_us %0.3f", drain_us);
+  endtask
+
+  // Partial occupancy: 100 us of ADC words with gaps into all four
+  // partitions, with reset thresholds, tables and CTRL. Every sample must be
+  // read, whatever the pattern of valid words.
+  localparam int OCCUPANCY_CYCLES = 4000;
+
+  task automatic occupancy_case(input string name, input int chance, input bit alternate, input logic [63:0] seed,
+                                output int lost_total);
+    longint samples [PARTITIONS];
+    realtime drained_at [PARTITIONS];
+    logic [31:0] written_before;
+    logic [31:0] written_after;
+    longint words_before;
+    longint driven;
+    real busy;
+    int lost;
+
+    wait_context_init();
+    clear_partition_counters();
+    u_adc.clear_counts();
+    u_adc.seed(seed);
+    u_adc.pulses = 1'b1;
+    u_adc.alternate = alternate;
+    for (int p = 0; p < PARTITIONS; p++) u_adc.valid_chance[p] = chance;
+    u_ahb.read_ok(REG_WORDS_WRITTEN, written_before);
+    words_before = u_monitor.words_seen;
+
+    // Drive the words and take the uplink's share over the same time
+    note($sformatf("occupancy %s: %0d adc_clk cycles into all four partitions", name, OCCUPANCY_CYCLES));
+    u_monitor.mark();
+    u_adc.drive(OCCUPANCY_CYCLES);
+    busy = u_monitor.busy_since_mark($sformatf("occupancy %s, while the words were driven", name));
+
+    // Drain, then account for every sample. A saturated uplink takes up to
+    // about 200 us to empty the burst buffers.
+    wait_partitions_drained(400000.0, drained_at);
+    wait_uplink_quiet(2000.0, 400000.0);
+    u_ahb.read_ok(REG_WORDS_WRITTEN, written_after);
+    if (2 * longint'(written_after - written_before) != u_monitor.words_seen - words_before)
+      fail($sformatf("occupancy %s: WORDS_WRITTEN grew by %0d, but the uplink sent %0d 16-bit words", name,
+                     written_after - written_before, u_monitor.words_seen - words_before));
+    lost_total = 0;
+    driven = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_samples(p, samples[p]);
+      read_lost(p, lost);
+      lost_total += lost;
+      driven += 2 * u_adc.words_driven[p];
+      note($sformatf("occupancy %s: partition %0d read %0d and lost %0d of %0d samples", name, p, samples[p], lost,
+                     2 * u_adc.words_driven[p]));
+    end
+    check_end_seq(samples);
+    note($sformatf("occupancy %s: %0d of %0d samples lost, uplink busy %0.1f%% while driven", name, lost_total,
+                   driven, 100.0 * busy));
+    $display("FIGURE lost_samples_%s %0d", name, lost_total);
+  endtask
+
+  task automatic test_occupancy();
+    string names [4];
+    int lost [4];
+    int lost_total;
+    int chances [4];
+
+    // Restart before each case after the first, so that sequence numbers count its samples
+    power_on();
+    names = '{"every_second", "random_25", "random_50", "random_75"};
+    chances = '{256, 64, 128, 192};
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0) write_ctrl(4'hF, 1'b0, 2'd0, 1'b1);
+      occupancy_case(names[i], chances[i], i == 0, 64'(i + 1), lost[i]);
+    end
+    check_idle_status("occupancy");
+
+    lost_total = 0;
+    for (int i = 0; i < 4; i++) lost_total += lost[i];
+    $display("FIGURE lost_samples %0d", lost_total);
+    for (int i = 0; i < 4; i++)
+      if (lost[i] != 0) fail($sformatf("occupancy %s: %0d samples lost", names[i], lost[i]));
   endtask
 
   task automatic test_gating();
@@ -1479,12 +1584,151 @@ module iquique_cmp_tb;
     #(1000.0);
   endtask
 
+  // Core resets swept across the lost-count request that carries a clear.
+  // In each step one partition with lost samples and no ADC words is
+  // cleared, and core_rst_n falls a swept number of core edges after the
+  // write starts, so that the partition's own reset meets the handshake in
+  // each of its cycles, the adc side's read of the clear included. The
+  // clear must land whole or be cancelled whole: the count reads 0 or its
+  // value before, and the partition's IRQ_STATUS bit is set again exactly
+  // when the count is kept. The half-applied clear itself does not show in
+  // a zero-delay simulation, so make lost-clear watches the clear bit there.
+  localparam int CLEAR_RESET_FIRST = 4;
+  localparam int CLEAR_RESET_LAST = 48;
+
+  // Give every partition lost samples: words that arrive during a core
+  // reset are dropped and counted
+  task automatic drop_in_core_reset();
+    u_adc.start_random();
+    #(200.0);
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    u_adc.stop();
+    wait_core_ready();
+    #(1500.0);
+  endtask
+
+  task automatic clear_reset_sweep();
+    logic [31:0] irq_status;
+    realtime asserted;
+    realtime answered;
+    int count_before;
+    int count_after;
+    int kept;
+    int kept_okay;
+    int cleared;
+    int cleared_error;
+    int partition;
+    longint driven_before;
+    int lost_since;
+    bit error;
+    bit whole;
+    bit none;
+`ifdef LOST_CLEAR_CHECK
+    longint met_before;
+    longint met;
+    longint taken_before;
+    bit taken;
+    met_before = 0;
+    for (int p = 0; p < PARTITIONS; p++) met_before += cmp_lost_clear_pkg::resets_met[p];
+`endif
+
+    note($sformatf("clear_window: core_rst_n %0d to %0d core edges after a clear's write starts",
+                   CLEAR_RESET_FIRST, CLEAR_RESET_LAST));
+    u_adc.defaults();
+
+    // Expect no sample lost after a clear, since the ADC stays idle. The bad
+    // input expects a word lost after each clear instead.
+    if (!$value$plusargs("clear_lost_since=%d", lost_since)) lost_since = 0;
+    kept = 0;
+    kept_okay = 0;
+    cleared = 0;
+    cleared_error = 0;
+    for (int offset = CLEAR_RESET_FIRST; offset <= CLEAR_RESET_LAST; offset++) begin
+      partition = offset % PARTITIONS;
+      read_lost(partition, count_before);
+      if (count_before == 0) begin
+        drop_in_core_reset();
+        read_lost(partition, count_before);
+        if (count_before == 0)
+          fail($sformatf("clear_window: partition %0d lost nothing in a core reset with ADC words", partition));
+      end
+      u_ahb.write_ok(REG_IRQ_STATUS, 32'h0000_000F);
+      driven_before = u_adc.words_driven[partition];
+`ifdef LOST_CLEAR_CHECK
+      taken_before = cmp_lost_clear_pkg::clears_taken[partition];
+`endif
+
+      // Write the clear and assert the reset against it
+      fork
+        begin
+          u_ahb.write_word(partition_address(partition, CFG_CLEAR), 32'h0000_0001, error);
+          answered = $realtime;
+        end
+        begin
+          repeat (offset) @(posedge core_clk);
+          #((0.2 + 0.001 * source.below(600)) * core_period);
+          core_rst_n = 1'b0;
+          asserted = $realtime;
+        end
+      join
+      if ($realtime < asserted + RESET_NS) #(asserted + RESET_NS - $realtime);
+      core_rst_n = 1'b1;
+      wait_core_ready();
+      #(1500.0);
+
+      // Check for the whole clear or none. A clear takes effect once its
+      // request has reached the adc side, even if the write then ends with
+      // ERROR, and a core reset before that cancels it, even after an OKAY.
+      read_lost(partition, count_after);
+      u_ahb.read_ok(REG_IRQ_STATUS, irq_status);
+      if (u_adc.words_driven[partition] != driven_before)
+        fail($sformatf("clear_window: %0d words driven into partition %0d during a clear and core reset",
+                       u_adc.words_driven[partition] - driven_before, partition));
+      whole = count_after == lost_since && irq_status[partition] == (lost_since != 0);
+      none = count_after == count_before + lost_since && irq_status[partition];
+      if (!whole && !none)
+        fail($sformatf("clear_window: partition %0d lost count %0d and IRQ_STATUS 0x%02h after a clear met a core reset %0d core edges into its write (%s), %0d before: neither the whole clear nor none",
+                       partition, count_after, irq_status[3:0], offset, error ? "ERROR" : "OKAY", count_before));
+      if (!error && none)
+        note($sformatf("clear_window: partition %0d clear answered OKAY at %0.1f ns and cancelled by a core reset from %0.1f ns, %0d core edges into its write",
+                       partition, answered, asserted, offset));
+`ifdef LOST_CLEAR_CHECK
+
+      // Check that the clear took effect exactly when the adc side took it
+      taken = cmp_lost_clear_pkg::clears_taken[partition] != taken_before;
+      if (taken && !whole)
+        fail($sformatf("clear_window: partition %0d lost count %0d after the adc side took a clear that met a core reset %0d core edges into its write",
+                       partition, count_after, offset));
+      if (!taken && !none)
+        fail($sformatf("clear_window: partition %0d lost count %0d after a clear that the adc side never took met a core reset %0d core edges into its write",
+                       partition, count_after, offset));
+`endif
+      if (whole && error) cleared_error++;
+      else if (whole) cleared++;
+      else if (error) kept++;
+      else kept_okay++;
+    end
+    note($sformatf("clear_window: clears landed with OKAY %0d and with ERROR %0d, cancelled with ERROR %0d and with OKAY %0d",
+                   cleared, cleared_error, kept, kept_okay));
+`ifdef LOST_CLEAR_CHECK
+    met = -met_before;
+    for (int p = 0; p < PARTITIONS; p++) met += cmp_lost_clear_pkg::resets_met[p];
+    note($sformatf("clear_window: %0d core reset edges met the adc side's request with the clear bit set", met));
+    if (met == 0) fail("clear_window: no core reset met the adc side's request with the clear bit set");
+`else
+    note("clear_window: the clear bit inside the partitions is not visible here, see make lost-clear");
+`endif
+  endtask
+
   task automatic test_clear_window();
     power_on();
     wait_context_init();
     clear_sweep();
     clear_slow_adc();
     clear_in_traffic();
+    clear_reset_sweep();
   endtask
 
   // Check that a partition's gated clock has stopped, where a probe shows it
@@ -1697,6 +1941,8 @@ module iquique_cmp_tb;
     longint after_release [PARTITIONS];
     realtime drained_at [PARTITIONS];
     realtime asserted;
+    longint release_before;
+    bit in_step;
 
     note($sformatf("resets: adc reset alone at offset %0.3f ns, partition 3 %s", offset, gated_text(gate_closed)));
     u_adc.stop();
@@ -1712,6 +1958,7 @@ module iquique_cmp_tb;
     #(2000.0 + 0.001 * source.below(3000000));
     for (int p = 0; p < PARTITIONS; p++) u_monitor.watch(p);
     align_to(1, offset);
+    release_before = adc_release_cycle;
     adc_rst_n = 1'b0;
     asserted = $realtime;
     for (int p = 0; p < PARTITIONS; p++) before_reset[p] = u_adc.words_driven[p];
@@ -1723,10 +1970,24 @@ module iquique_cmp_tb;
     #(3000.0);
     u_adc.stop();
     check_adc_reset_accounting(before_reset, after_release);
+
+    // The new timestamp comes with a position event. An adc reset that kept
+    // the slot in step with the timestamp lets the partition code the step
+    // from the word before in the data words instead, mostly inside an open
+    // segment, and the monitor does not decode them.
+    in_step = slot_in_step(release_before);
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (!u_monitor.watched_found[p]) fail($sformatf("resets: partition %0d sent no position event after the adc reset", p));
-      if (u_monitor.watched_timestamp[p] > 24)
-        fail($sformatf("resets: partition %0d resumed at timestamp %0d after the adc reset", p, u_monitor.watched_timestamp[p]));
+      if (u_monitor.watched_found[p]) begin
+        if (u_monitor.watched_timestamp[p] > 24)
+          fail($sformatf("resets: partition %0d resumed at timestamp %0d after the adc reset", p,
+                         u_monitor.watched_timestamp[p]));
+      end else if (in_step) begin
+        note($sformatf("resets: partition %0d sent no position event after an adc reset that kept the slot in step, timestamp not checked",
+                       p));
+      end else begin
+        fail($sformatf("resets: partition %0d sent no position event after an adc reset that moved the slot against the timestamp",
+                       p));
+      end
     end
   endtask
 
@@ -2083,6 +2344,7 @@ module iquique_cmp_tb;
     power_on_again();
     wait_context_init();
     for (int k = 0; k < STREAMS; k++) ends_before[k] = u_monitor.end_packets[k];
+    u_adc.restart_placement();
     u_adc.clear_counts();
 
     note($sformatf("segments: %0d bursts of 6 words, each followed by a segment end", SEGMENTS));
@@ -2100,7 +2362,9 @@ module iquique_cmp_tb;
     for (int p = 0; p < PARTITIONS; p++) read_samples(p, samples[p]);
     check_end_seq(samples);
 
-    // An even sample of charge 0 has code 0 and so exactly one bin
+    // An even sample of charge 0 has code 0 and so one bin. Lane 0 also codes
+    // the gap bins of the burst's first word, which follows a gap, and a gap
+    // flag for every even word until 256 contiguous words have passed.
     note("segments: even channels at charge 0, odd channels at full scale");
     clear_partition_counters();
     u_adc.clear_counts();
@@ -2111,15 +2375,18 @@ module iquique_cmp_tb;
     wait_partitions_drained(40000.0, drained_at);
     for (int p = 0; p < PARTITIONS; p++) begin
       read_samples(p, samples[p]);
+      if (samples[p] != 2 * u_adc.words_driven[p])
+        fail($sformatf("segments: partition %0d read %0d samples of %0d driven", p, samples[p], 2 * u_adc.words_driven[p]));
       u_ahb.partition_counter(p, lane_bins_address(0), bin_count);
-      note($sformatf("segments: partition %0d read %0d samples, lane 0 coded %0d bins", p, samples[p], bin_count));
-      if (longint'(bin_count) != samples[p] / 2)
-        fail($sformatf("segments: partition %0d lane 0 coded %0d bins for %0d samples of code 0", p, bin_count,
-                       samples[p] / 2));
+      note($sformatf("segments: partition %0d read %0d samples, lane 0 coded %0d bins (%0d gap bins expected)", p,
+                     samples[p], bin_count, u_adc.gap_bins[p][0]));
+      if (longint'(bin_count) != samples[p] / 2 + u_adc.gap_bins[p][0])
+        fail($sformatf("segments: partition %0d lane 0 coded %0d bins for %0d samples of code 0 and %0d gap bins", p,
+                       bin_count, samples[p] / 2, u_adc.gap_bins[p][0]));
       u_ahb.partition_counter(p, lane_bins_address(1), bin_count);
-      if (longint'(bin_count) < 2 * (samples[p] / 2))
-        fail($sformatf("segments: partition %0d lane 1 coded %0d bins for %0d nonzero samples", p, bin_count,
-                       samples[p] / 2));
+      if (longint'(bin_count) < 2 * (samples[p] / 2) + u_adc.gap_bins[p][1])
+        fail($sformatf("segments: partition %0d lane 1 coded %0d bins for %0d nonzero samples and %0d gap bins", p,
+                       bin_count, samples[p] / 2, u_adc.gap_bins[p][1]));
     end
     wait_uplink_quiet(2000.0, 20000.0);
   endtask
@@ -2270,6 +2537,7 @@ module iquique_cmp_tb;
 
     power_on_again();
     wait_context_init();
+    u_adc.restart_placement();
     u_adc.clear_counts();
     u_adc.enabled = 4'b1000;
     u_adc.fixed_even = 0;
@@ -2285,10 +2553,16 @@ module iquique_cmp_tb;
     note($sformatf("halves: samples read 0x%04h_%04h, %0d driven", high, low, expected));
     if ({high, low} != 32'(expected))
       fail($sformatf("halves: samples read 0x%04h_%04h, expected 0x%08h", high, low, 32'(expected)));
+
+    // Count one bin per sample and the gap flags of the first 256 contiguous
+    // words after the restart's position event
     for (int lane = 0; lane < LANES; lane++) begin
       u_ahb.partition_counter(3, lane_bins_address(lane), bin_count);
-      if (longint'(bin_count) != expected / 2)
-        fail($sformatf("halves: lane %0d coded %0d bins for %0d samples of code 0", lane, bin_count, expected / 2));
+      note($sformatf("halves: lane %0d coded %0d bins, %0d of them gap bins expected", lane, bin_count,
+                     u_adc.gap_bins[3][lane]));
+      if (longint'(bin_count) != expected / LANES + u_adc.gap_bins[3][lane])
+        fail($sformatf("halves: lane %0d coded %0d bins for %0d samples of code 0 and %0d gap bins", lane, bin_count,
+                       expected / LANES, u_adc.gap_bins[3][lane]));
     end
     wait_uplink_quiet(2000.0, 20000.0);
   endtask
@@ -2298,11 +2572,16 @@ module iquique_cmp_tb;
   // 0x8000 or above, so it emits no bit. The flush alone then fills exactly
   // one word and every segment ends on a word boundary. The packer must
   // return the whole reservation of such a segment end, or its lanes run
-  // out of queue space and stall.
+  // out of queue space and stall. The words are driven 1,024 adc_clk cycles
+  // apart, so that each has a step of 0 and starts a position event. A
+  // shorter step would be a gap in gap mode, whose gap bins emit bits.
+  localparam int WORD_ENDS_SPACING = 1024;
+
   task automatic test_word_ends();
     localparam int ENDS = 24;
     int ends_before [STREAMS];
     int words_before [STREAMS];
+    int positions_before [STREAMS];
     int seq_before [STREAMS];
     realtime drained_at [PARTITIONS];
     longint samples;
@@ -2310,27 +2589,38 @@ module iquique_cmp_tb;
 
     power_on_again();
     wait_context_init();
+    u_adc.restart_placement();
     u_adc.clear_counts();
     for (int k = 0; k < STREAMS; k++) begin
       ends_before[k] = u_monitor.end_packets[k];
       words_before[k] = u_monitor.data_count(k);
+      positions_before[k] = u_monitor.position_events[k];
     end
 
-    note($sformatf("word_ends: %0d segments of one word at charge 0", ENDS));
+    note($sformatf("word_ends: %0d segments of one word at charge 0, %0d adc_clk cycles apart", ENDS,
+                   WORD_ENDS_SPACING));
     u_adc.fixed_even = 0;
     u_adc.fixed_odd = 0;
     for (int s = 0; s < ENDS; s++) begin
       u_adc.drive(1);
-      #(1000.0);
+      if (s < ENDS - 1) repeat (WORD_ENDS_SPACING - 2) @(negedge adc_clk);
       if (s % 8 == 7) note($sformatf("word_ends: %0d segments driven", s + 1));
     end
+    #(1000.0);
     u_adc.defaults();
+    for (int p = 0; p < PARTITIONS; p++)
+      if (u_adc.position_words[p] != ENDS)
+        fail($sformatf("word_ends: %0d of the %0d words into partition %0d start a position event as driven",
+                       u_adc.position_words[p], ENDS, p));
     wait_partitions_drained(20000.0, drained_at);
     wait_uplink_quiet(2000.0, 20000.0);
     for (int k = 0; k < STREAMS; k++) begin
       if (u_monitor.end_packets[k] - ends_before[k] != ENDS)
         fail($sformatf("word_ends: stream %0d sent %0d end packets for %0d segments", k,
                        u_monitor.end_packets[k] - ends_before[k], ENDS));
+      if (u_monitor.position_events[k] - positions_before[k] != ENDS)
+        fail($sformatf("word_ends: stream %0d sent %0d position events for %0d words with a step of 0", k,
+                       u_monitor.position_events[k] - positions_before[k], ENDS));
       if (u_monitor.data_count(k) - words_before[k] != ENDS)
         fail($sformatf("word_ends: stream %0d sent %0d data words for %0d one-word segments", k,
                        u_monitor.data_count(k) - words_before[k], ENDS));
@@ -2390,6 +2680,68 @@ module iquique_cmp_tb;
           fail($sformatf("restart_cut: stream %0d sent no restart packet after restart %0d", k, r + 1));
     end
     check_idle_status("restart_cut");
+  endtask
+
+  // Restarts and core resets in full-rate traffic with uniform charges, at
+  // offsets stepped by core cycles, so that they meet lanes inside their
+  // packets. At the partition pins no word may move in a restart or core
+  // reset cycle, and each lane must start again with its restart packet,
+  // which make port-stages checks.
+  task automatic test_lane_hold();
+    localparam int RESTARTS = 24;
+    localparam int RESETS = 8;
+    int restarts_before [STREAMS];
+    longint restarts_inside;
+    longint resets_inside;
+
+    power_on_again();
+    wait_context_init();
+    u_adc.large_chance = 256;
+    u_adc.start_random();
+`ifdef PORT_STAGE_CHECK
+    restarts_inside = u_lane_hold.restarts_inside();
+    resets_inside = u_lane_hold.resets_inside();
+`endif
+
+    // Write CTRL.restart at a new core-cycle offset each time
+    note($sformatf("lane_hold: %0d restarts in full-rate traffic", RESTARTS));
+    for (int r = 0; r < RESTARTS; r++) begin
+      wait_context_init();
+      #(1500.0 + 0.001 * source.below(1000000));
+      align_to(0, (r % 8) * core_period / 8.0);
+      repeat (r % 3) @(posedge core_clk);
+      write_ctrl(4'hF, 1'b0, 2'd0, 1'b1);
+    end
+
+    // Assert core_rst_n for the minimum length at a new offset each time
+    note($sformatf("lane_hold: %0d core resets in full-rate traffic", RESETS));
+    for (int r = 0; r < RESETS; r++) begin
+      wait_context_init();
+      #(1500.0 + 0.001 * source.below(1000000));
+      snapshot_restarts(restarts_before);
+      align_to(0, (r + 0.5) * core_period / RESETS);
+      core_rst_n = 1'b0;
+      #(RESET_NS);
+      core_rst_n = 1'b1;
+      wait_core_ready();
+      expect_restarts(restarts_before, 15000.0);
+    end
+
+    // Drain and close every segment
+    u_adc.stop();
+    wait_context_init();
+    wait_partitions_still(40000.0);
+    wait_uplink_quiet(2000.0, 40000.0);
+`ifdef PORT_STAGE_CHECK
+    restarts_inside = u_lane_hold.restarts_inside() - restarts_inside;
+    resets_inside = u_lane_hold.resets_inside() - resets_inside;
+    note($sformatf("lane_hold: %0d lanes were inside a packet at a restart and %0d at a core reset", restarts_inside,
+                   resets_inside));
+    if (restarts_inside == 0) fail("lane_hold: no restart met a lane inside a packet");
+    if (resets_inside == 0) fail("lane_hold: no core reset met a lane inside a packet");
+`else
+    note("lane_hold: the partition pins are not visible here, see make port-stages");
+`endif
   endtask
 
   // A bins-coded count past bit 20. Full-scale samples into partition 0
@@ -2667,12 +3019,8 @@ module iquique_cmp_tb;
 
   task automatic sweep_burst(input int which);
     int count [PARTITIONS];
-    int count_before [PARTITIONS];
     int lost_count [PARTITIONS];
     int middle [PARTITIONS];
-    bit probe_known [PARTITIONS];
-    int probe_slot [PARTITIONS];
-    int probe_timestamp [PARTITIONS];
     int samples;
     int lost;
     int window;
@@ -2683,6 +3031,8 @@ module iquique_cmp_tb;
     realtime probe_time;
     logic [31:0] first_value;
     bit error;
+    longint release_before;
+    bit in_step;
 
     lead = window_cycles(ADC, BURST_LEAD_NS);
     window = window_cycles(which, BURST_LEAD_NS + BURST_STEP_NS);
@@ -2690,14 +3040,13 @@ module iquique_cmp_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       read_samples_low(p, count[p]);
       read_lost(p, lost_count[p]);
-      probe_known[p] = 1'b0;
     end
     for (int k = 0; k < window; k++) begin
       wait_context_init();
-      for (int p = 0; p < PARTITIONS; p++) count_before[p] = count[p];
 
       // Put the word on the bus lead adc cycles after the start
       @(posedge adc_clk);
+      release_before = adc_release_cycle;
       fork
         begin
           wait_edges(ADC, lead - 1);
@@ -2710,6 +3059,7 @@ module iquique_cmp_tb;
       join
       release_after_minimum(which, asserted);
       released = $realtime;
+      in_step = which == ADC && slot_in_step(release_before);
       snapshot_restarts(restarts_before);
 
       // First access: the adc reset leaves partition registers answering as
@@ -2760,28 +3110,19 @@ module iquique_cmp_tb;
       end
       wait_uplink_quiet(1000.0, 20000.0);
       for (int p = 0; p < PARTITIONS; p++) begin
-        int timestamp;
-
-        // The timestamp comes with a position event, or follows from the
-        // word before when the two are contiguous. That word is the last
-        // probe word when the one in the reset window was not read.
-        timestamp = u_monitor.watched_timestamp[p];
-        if (!u_monitor.watched_found[p]) begin
-          if (u_monitor.watched_contiguous[p] && probe_known[p] && middle[p] == count_before[p]
-              && u_monitor.watched_slot[p] == (probe_slot[p] + 1) % 4) begin
-            timestamp = (probe_timestamp[p] + 1) % 1024;
-            note($sformatf("sweep: partition %0d word after the reset is contiguous with the last probe word, timestamp %0d",
-                           p, timestamp));
-          end else begin
-            fail($sformatf("sweep: partition %0d sent no position event for the word after the reset", p));
-          end
+        // The timestamp comes with a position event. Without one, which only
+        // an adc reset that kept the slot in step with the timestamp allows,
+        // the data words code it as the step from the word before.
+        if (u_monitor.watched_found[p]) begin
+          if (which == ADC && u_monitor.watched_timestamp[p] > int'((probe_time - released) / ADC_PERIOD) + 1)
+            fail($sformatf("sweep: partition %0d timestamp %0d for a word %0.0f ns after the adc reset", p,
+                           u_monitor.watched_timestamp[p], probe_time - released));
+        end else if (u_monitor.watched_contiguous[p] && in_step) begin
+          note($sformatf("sweep: partition %0d placed the word after the adc reset at cycle %0d by its step, timestamp not checked",
+                         p, k));
+        end else begin
+          fail($sformatf("sweep: partition %0d sent no position event for the word after the reset", p));
         end
-        if (which == ADC && timestamp > int'((probe_time - released) / ADC_PERIOD) + 1)
-          fail($sformatf("sweep: partition %0d timestamp %0d for a word %0.0f ns after the adc reset", p,
-                         timestamp, probe_time - released));
-        probe_known[p] = u_monitor.watched_found[p] || u_monitor.watched_contiguous[p];
-        probe_slot[p] = u_monitor.watched_slot[p];
-        probe_timestamp[p] = timestamp;
       end
       if (which == CORE) expect_restarts(restarts_before, 1000.0);
     end
@@ -3325,6 +3666,7 @@ module iquique_cmp_tb;
   function automatic realtime run_limit(string name);
     case (name)
       "fixed_l3": return 11000000.0;
+      "fixed_l0": return 1500000.0;
       "config": return 1500000.0;
       "backpressure_lane_sweep": return 1500000.0;
       "lane_sweep": return 1000000.0;
@@ -3332,6 +3674,9 @@ module iquique_cmp_tb;
       "levels": return 1000000.0;
       "gating": return 1000000.0;
       "clear_window": return 1000000.0;
+      "lost_clear_window": return 1500000.0;
+      "occupancy": return 3000000.0;
+      "resets_together": return 1200000.0;
       default: return 600000.0;
     endcase
   endfunction
@@ -3358,6 +3703,7 @@ module iquique_cmp_tb;
     note($sformatf("test %s, core_clk period %0.4f ns", test_name, core_period));
     case (test_name)
       "workload": test_workload();
+      "occupancy": test_occupancy();
       "fixed_l0": begin
         test_exact("fixed_l0", 0);
         test_word_ends();
@@ -3394,6 +3740,7 @@ module iquique_cmp_tb;
       "resets_together": begin
         test_resets_together();
         test_restart_cut();
+        test_lane_hold();
       end
       "config": begin
         test_config();
@@ -3414,6 +3761,11 @@ module iquique_cmp_tb;
       end
       "lost": test_lost();
       "clear_window": test_clear_window();
+      "lost_clear_window": begin
+        test_lost();
+        reset_all();
+        test_clear_window();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycles);

@@ -22,17 +22,25 @@ CHECKS = {
         "define": "RATE_BOUND_CHECK",
         "files": ["tb/cmp_rate_monitor_probe.sv", "tb/cmp_read_pointer_probe.sv", "tb/cmp_quantizer_probe.sv",
                   "tb/cmp_fill_probe.sv", "tb/cmp_rate_bound_check.sv"],
-        "active": "rate bound: write and read crossings of the output buffer are checked",
+        "active": ["rate bound: write and read crossings of the output buffer are checked"],
     },
     "port_stages": {
         "define": "PORT_STAGE_CHECK",
-        "files": ["tb/cmp_partition_pin_probe.sv", "tb/cmp_lane_input_probe.sv", "tb/cmp_port_stage_check.sv"],
-        "active": "port stages: lane words of streams",
+        "files": ["tb/cmp_partition_pin_probe.sv", "tb/cmp_lane_input_probe.sv", "tb/cmp_port_stage_check.sv",
+                  "tb/cmp_lane_hold_check.sv"],
+        "active": ["port stages: lane words of streams", "lane hold: lane_valid of streams"],
+    },
+    "lost_clear": {
+        "define": "LOST_CLEAR_CHECK",
+        "files": ["tb/cmp_lost_clear_pkg.sv", "tb/cmp_lost_clear_probe.sv", "tb/cmp_lost_clear_check.sv"],
+        "active": ["lost clear: request_clear of partitions"],
     },
 }
 RATE_SUMMARY = re.compile(r"rate bound: worst (\d+) core edges for output-buffer crossings .*?bound of (\d+)")
 FILL_SUMMARY = re.compile(r"rate bound: worst (\d+) core edges for fill crossings")
 STREAM_SUMMARY = re.compile(r"port stages: stream (\d+): (\d+) words followed")
+HOLD_SUMMARY = re.compile(r"lane hold: (\d+) words checked at the partition pins, (\d+) restart and (\d+) core reset cycles")
+CLEAR_SUMMARY = re.compile(r"lost clear: (\d+) clears taken by the adc side, (\d+) core reset edges met")
 
 
 def fail(message):
@@ -71,12 +79,25 @@ def summary(check, lines):
         worst = max(int(rate[-1].group(1)), int(fill[-1].group(1)))
         bound = int(rate[-1].group(2))
         return (worst, bound), f"worst {worst} core edges against the bound of {bound}, margin {bound - worst}"
+    if check == "lost_clear":
+        clears = [CLEAR_SUMMARY.search(line) for line in lines]
+        clears = [match for match in clears if match]
+        if not clears:
+            return None, "no count of clears reported"
+        taken, met = int(clears[-1].group(1)), int(clears[-1].group(2))
+        return met, f"{taken} clears taken, {met} core reset edges met a clear at the adc side"
     streams = [STREAM_SUMMARY.search(line) for line in lines]
     streams = [match for match in streams if match]
+    holds = [HOLD_SUMMARY.search(line) for line in lines]
+    holds = [match for match in holds if match]
     if len(streams) < 8:
         return None, "no word count for every stream"
+    if not holds:
+        return None, "no lane hold summary"
     words = sum(int(match.group(2)) for match in streams)
-    return words, f"{words} lane words followed"
+    hold = holds[-1]
+    return words, (f"{words} lane words followed; lane hold {hold.group(1)} words, {hold.group(2)} restart and "
+                   f"{hold.group(3)} core reset cycles")
 
 
 def main():
@@ -144,8 +165,9 @@ def main():
             "BENCH FAIL" in line or re.search(r"%Error", line) for line in lines)
         texts = []
         for check in checks:
-            if not any(CHECKS[check]["active"] in line for line in lines):
-                fail(f"{name}: {check} was not active, see {log}")
+            for active in CHECKS[check]["active"]:
+                if not any(active in line for line in lines):
+                    fail(f"{name}: {check} was not active ('{active}' missing), see {log}")
             figure, text = summary(check, lines)
             if figure is None and passed:
                 fail(f"{name}: {check} gave {text}, see {log}")
@@ -164,6 +186,9 @@ def main():
     if figures.get("port_stages"):
         print(f"probed: port stages: {sum(words for words, _ in figures['port_stages'])} lane words followed "
               f"over {len(figures['port_stages'])} runs", flush=True)
+    if figures.get("lost_clear"):
+        print(f"probed: lost clear: {sum(met for met, _ in figures['lost_clear'])} core reset edges met a clear at "
+              f"the adc side over {len(figures['lost_clear'])} runs", flush=True)
 
     if arguments.expect_fail:
         hits = [name for name, log in failed if arguments.expect_fail in log.read_text(errors="replace")]
