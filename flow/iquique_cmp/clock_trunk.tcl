@@ -11,6 +11,8 @@ set ::trunk_step 500.0
 # Widest stretch of the north strip that one tap's tree covers. One tap for
 # the strip left tree nets of 1.7 mm and leaves at 550 ps (top_14).
 set ::strip_bin 450.0
+# Liberty's fanout limit, which binds a root's branches too
+set ::root_fanout 8
 set ::trunk_nets {}
 set ::trunk_count 0
 
@@ -418,6 +420,13 @@ proc place_beside {inst gate} {
   error "clock_trunk: no free site beside [$gate getName]"
 }
 
+# Mean x of a cluster's pins
+proc cluster_x {members} {
+  set x_sum 0.0
+  foreach iterm $members { set x_sum [expr {$x_sum + [lindex [pin_centre $iterm] 0]}] }
+  return [expr {$x_sum / [llength $members]}]
+}
+
 # Carry a root to each cluster of its loads on a buffered branch: one
 # cluster in the column and one for each stretch of the north strip, where
 # the placer puts the top's sinks between their partitions and the framer.
@@ -445,6 +454,33 @@ proc lay_clusters {root loads start_x start_y strip_route lane_y label} {
     lappend bin $iterm
   }
   if {[llength $bin]} { lappend clusters [list strip $bin] }
+
+  # Merge the smallest strip cluster into its nearer neighbour until the root
+  # drives no more branches than the library's fanout limit. A few sinks
+  # placed apart made a ninth cluster in top_21.
+  while {[llength $clusters] > $::root_fanout} {
+    set first [expr {[lindex $clusters 0 0] eq "column" ? 1 : 0}]
+    set smallest -1
+    for {set i $first} {$i < [llength $clusters]} {incr i} {
+      if {$smallest < 0 || [llength [lindex $clusters $i 1]] < [llength [lindex $clusters $smallest 1]]} {
+        set smallest $i
+      }
+    }
+    set left [expr {$smallest - 1}]
+    set right [expr {$smallest + 1}]
+    if {$left < $first} {
+      set into $right
+    } elseif {$right >= [llength $clusters]} {
+      set into $left
+    } else {
+      set centre [cluster_x [lindex $clusters $smallest 1]]
+      set into [expr {abs([cluster_x [lindex $clusters $left 1]] - $centre)
+                      <= abs([cluster_x [lindex $clusters $right 1]] - $centre) ? $left : $right}]
+    }
+    set merged [list strip [concat [lindex $clusters $into 1] [lindex $clusters $smallest 1]]]
+    set clusters [lreplace $clusters $into $into $merged]
+    set clusters [lreplace $clusters $smallest $smallest]
+  }
   foreach iterm $loads { $iterm disconnect }
   set taps {}
   foreach cluster $clusters {
