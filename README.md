@@ -16,12 +16,20 @@ SIGNOFF PASS counts. Release 3.1 is the signed-off design (run sign_06,
 commit `3886d20`). The sources on `main` are release 4.0's. Its first
 signing run (sign_07, commit `77d75fd`) signed off and released the
 partition, and stopped in the top's timing ECO, whose cause is fixed on
-`main` since (`3befd58`), so the top of release 4.0 is not signed off.
-On `main`, release 3.1's counter-clear window is in the mainline RTL, each partition has a port module in the north strip above it,
-the partition is constrained with the specification's port budgets and has
-its grid on Metal5 and TopMetal1, and the top's scan enable has a tree of
-its own. `make signoff` on `main` builds release 4.0, and every earlier
-release is built from its own commit.
+`main` since (`3befd58`). Since then `main` mends four defects that change
+both levels (gaps in the ADC words coded inside the lanes, `lane_valid`
+held at a restart and a core reset, the clear bit kept through a core
+reset, and a 2.5 ns bound on the read pointer's crossing; see below), so
+sign_07's partition is no longer `main`'s, and no signing run has built
+`main`. A development build of `main`'s sources (runs part_10 and top_21)
+routes both levels and meets the top's ECO aim, and sign-off's slack and
+clock items pass on it, but release 4.0 is not signed off at either level.
+On `main`, release 3.1's counter-clear window is in the mainline RTL, each
+partition has a port module in the north strip above it, the partition is
+constrained with the specification's port budgets and has its grid on
+Metal5 and TopMetal1, and the top's scan enable has a tree of its own.
+`make signoff` on `main` builds release 4.0, and every earlier release is
+built from its own commit.
 
 ## Releases
 
@@ -31,7 +39,7 @@ release is built from its own commit.
 | 2.0 | `6617357` (judged with `signoff/pending` of `a6587ed`) | sign_04, sign_04r | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels (sign_04r) |
 | 3.0 | `0ddfda9` | sign_05 | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels |
 | 3.1 | `3886d20` | sign_06 | `make -j4 signoff release eco-signoff eco-release eco-checks ECO_RUN=sign_06 SIGNOFF_CORES=4` | SIGNOFF PASS at both levels, signed off |
-| 4.0 | `77d75fd` (first run); `main` since | sign_07 | `make -j4 signoff release SIGNOFF_CORES=4` | partition SIGNOFF PASS in sign-off (29) and release (30); top stopped in its ECO at setup -1.664 ns, not signed off |
+| 4.0 | `77d75fd` (first run); `main` since, not run | sign_07 | `make -j4 signoff release SIGNOFF_CORES=4` | sign_07: partition SIGNOFF PASS in sign-off (29) and release (30), top stopped in its ECO at setup -1.664 ns; `main`'s later sources not signed off at either level |
 
 Each command runs on a clean clone of its commit with an empty build
 folder, the lock folder beside the clone, and only `PATH`, an empty
@@ -39,6 +47,63 @@ folder, the lock folder beside the clone, and only `PATH`, an empty
 locked limits are the same for every release.
 
 ## Release 4.0, in progress
+
+### Four defects mended after sign_07
+
+These change the RTL or the constraints of both levels, so release 4.0
+needs a new signing run of `main`:
+
+- Gaps in the ADC words (review row T9). A word that was not contiguous
+  started a position event for each of its samples, four uplink words a
+  sample, so a valid word in every second `adc_clk` cycle, or random 25%
+  to 75% occupancy, saturated the uplink and lost most samples. While gap
+  mode is on (from a position event until 256 contiguous words in a row),
+  each word's step is now coded inside the lanes as gap bins, split
+  between the word's two samples, with a 10-bit extension for long steps.
+  The specification's word placement and binarizer, the interface's
+  `position_event`, the model, its decoder and the vectors follow. The
+  bench's new `occupancy` run prints `lost_samples` 0 for each pattern,
+  and the full-occupancy workload keeps its figures. A restart now also
+  loses samples of other lanes whose gap bins lay in a discarded segment
+  (stated in the specification), and sparse traffic of one word every 28
+  to 39 cycles fills the uplink with segment ends without losing samples
+  (row T13, open).
+- `lane_valid` at a restart and a core reset (row T10). The partition
+  masks `lane_valid` with `restart`, `core_rst_n` and their registered
+  copies. The path from those ports to `lane_valid` crosses the partition;
+  on top_21 its flat setup slack is +0.272 ns.
+- The clear bit through a core reset (row T11). `request_clear` has no
+  reset and is loaded only with a new request, so a clear lands whole or
+  is cancelled whole; a clear whose request reached the adc side takes
+  effect even if the write then ends with ERROR, as `doc/interface.rst`
+  now states. `make lost-clear` checks the bit in every run.
+- The read pointer's crossing (row T12), bounded at 2.5 ns in both modes
+  so that two pointer steps never reach one core edge together, with
+  0.7 ns of skew in each domain (`make read-pointer-bound`).
+
+The partition's synthesized area is 709,493 um2 against 711,580 um2 for
+sign_07's sources, so its die (1,184.1 um) still fits the top's floorplan:
+the gap fields and the timestamp share one field of the lanes' sample
+queues, and each lane counts its own sequence numbers. The documents also
+close ten gaps that a reader met in the interface, the specification and
+the model notes.
+
+Development build of these sources (runs part_10 and top_21,
+`runs/top_21.rst`, picture `runs/top_21_gds.png`; a dev build folder, 6
+partition and 8 top threads, the same flow as `make signoff`):
+
+| level | result |
+|---|---|
+| `cmp_partition` | routed and ECO'd; sign-off slack, clocks, routing and placement pass, setup +0.614 ns, hold +0.057 ns |
+| `iquique_cmp` | global route no overflow, ECO -1.087, -0.157, +0.052 ns in three rounds (aim 0.05 met), hold +0.040 ns; sign-off slack (30/30) and clocks (28/28) pass, electrical failed on one clock trunk buffer with 9 loads (fixed in `clock_trunk.tcl`, run top_21b) |
+
+`make top-port-budget` on top_21 passes 48 of 64 checks, as on top_20:
+`adc_bus` passes, eight `core_clk` groups take 3.47 to 4.61 ns of top side
+against 3.3 ns, and four request-stage outputs miss the partition's hold
+minimum by 0.04 to 0.24 ns with positive flat hold (rows L12 and L13 stay
+open).
+
+### sign_07
 
 Run sign_07 (`runs/sign_07.rst`), one command on a clean clone of
 `77d75fd`, 20:38 to 00:09 UTC:
@@ -326,15 +391,41 @@ Closed in this round (toward release 4.0):
   generated port and north strip tables (rows H1 to H3).
 - Release 3.1 itself (run sign_06), release 3.0 (sign_05) and the rounds
   before, as in the releases table and `runs/`.
+- After sign_07, in the sources (review rows T9 to T12): ADC gaps coded in
+  the lanes, so no sample is lost at half the rated rate or at random
+  occupancy (`occupancy` run); `lane_valid` held at the partition's ports
+  in a restart and a core reset (lane hold check in `make port-stages`);
+  the clear bit kept through a core reset (`make lost-clear`); the read
+  pointer's crossing bounded at 2.5 ns (`make read-pointer-bound`). Each
+  test was seen failing on the sources before its mend. The documents
+  close ten reader's gaps (timestamp origin, words in flight at a restart,
+  a stalled lane, the start of a reset, register 0x020, the lane hold rule,
+  a reset cutting a frame, unnamed register bits, ERROR without wait
+  states, the framer's filling of a cut frame).
 
 Open:
-- Release 4.0's top is not signed off. Run sign_07 signed off and
-  released the partition and stopped in the top's first ECO round at
-  setup -1.664 ns, caused by the Metal5 clock balance; the fix
-  (`3befd58`) has not been through a signing run. The top's sign-off and
-  release, `make top-port-budget` (rows L12 and L13), the hand-off check,
-  the flat timing and clock checks, the top's strict antenna reading,
-  TopMetal2 spacing and utilization were not run on release 4.0.
+- Release 4.0 is not signed off at either level. Run sign_07 signed off
+  and released the partition of `77d75fd` and stopped in the top's first
+  ECO round; `main` has changed both levels since (rows T9 to T12), and no
+  signing run has built it. On the development build top_21 the top's
+  sign-off electrical item failed on one clock trunk buffer with 9 loads,
+  which `clock_trunk.tcl` now prevents (run top_21b; see
+  `runs/top_21.rst` for what it reached). The sign-off and release of both
+  levels, the hand-off check, the flat timing and clock checks, the strict
+  antenna readings, IR drop, DRC, LVS, TopMetal2 spacing and utilization
+  were not run on `main`'s sources.
+- `make top-port-budget` (rows L12 and L13): 48 of 64 on top_21, as
+  listed above.
+- Sparse traffic, one word every 28 to 39 `adc_clk` cycles, fills the
+  uplink with segment ends and raises the rate level to 3 (row T13, seen
+  in scratch simulations, no sample lost in 10 ms).
+- A restart loses the samples of other lanes whose words' gap bins lay in
+  a segment that it discards, beyond the open segments' own samples.
+- The testbench's stream monitor does not decode the coded data, so after
+  an adc reset that keeps the slot in step with the timestamp (2 of the 3
+  in `resets_alone`, and four of the reset sweep's cycles) the new
+  timestamps, now coded as gap bins, are not checked there; the model's
+  round trips cover the coding itself.
 - The partition's strict antenna reading in sign_07 has 2 gates at 203.1,
   over the kit's 200 (under the check's bar of 220).
 - The partition's tie cells are not moved beside their loads as the top's
