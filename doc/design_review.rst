@@ -829,7 +829,8 @@ fixed_l3 runs.
        The split keeps the level 3 worst case at 2.5 bins per lane and
        cycle; the first design, with all gap bins on one sample, lost
        samples at level 3 with valid words in two of every three cycles.
-     - occupancy run (every second word, random 25%, 50%, 75%), model cases
+     - occupancy run (every second word, random 25%, 50%, 75%), exact gap
+       bin counts in ``segments`` and ``halves``, model cases
        ``top_gaps_l1`` and the lane cases, ``model/test_model.py`` round
        trips with long gaps, slot jumps, lane ends and restarts
    * - T10
@@ -842,7 +843,8 @@ fixed_l3 runs.
        and their registered copies. The path from ``restart`` and
        ``core_rst_n`` to ``lane_valid`` crosses the partition and takes what
        the two 3.3 ns port budgets leave.
-     - lane port check in every run, ``resets_together``
+     - lane hold check in every run (``make port-stages``), ``lane_hold``
+       case of ``resets_together``
    * - T11
      - A core reset that lands while the adc side reads the lost-count
        clear bit cleared that bit, so the 33 registers behind it could see
@@ -851,7 +853,8 @@ fixed_l3 runs.
      - The clear bit has no reset and is loaded only with a new request.
        The minimum reset length lets the adc side see the request fall
        before the next launch.
-     - clear-bit probe (``make clear-bit``), ``clear_window``
+     - clear-bit check in every run (``make lost-clear``),
+       ``clear_reset_sweep`` case of ``lost_clear_window``
    * - T12
      - The read pointer's crossing into ``core_clk`` was bounded at 8.0 ns,
        so two pointer steps 12.5 ns apart could reach one core edge together

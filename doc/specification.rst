@@ -1160,7 +1160,8 @@ run                           main case                                  directe
                               each with ``lost_samples`` 0 and its uplink
                               use
 ``fixed_l0``                  model case at level 0                      ``word_ends``: 24 one-word segments at charge
-                                                                         0, then a full-rate burst
+                                                                         0, 1,024 cycles apart so that each starts a
+                                                                         position event, then a full-rate burst
 ``fixed_l3``                  model case at level 3                      ``long_count``: 372,000 full-scale words into
                                                                          partition 0, bins counters past bit 20
 ``gaps_l1_same_context``      model case with gaps at level 1, then      ``segments``: 40 short segments, then even

@@ -43,3 +43,5 @@ top_19c,iquique_cmp,global route (registered rate compares; ties beside loads; M
 sign_07,cmp_partition,signoff and release (clean run),0.707,0.000,0.043,0,0,472042,0.587,77d75fd
 sign_07,iquique_cmp,eco round 1 (run stopped),-1.664,n/a,-0.971,n/a,n/a,n/a,n/a,77d75fd
 top_20,iquique_cmp,eco round 3 and sign-off timing items (dev; platform clock balance),0.079,0.000,0.032,0,0,n/a,n/a,3befd58
+part_10,cmp_partition,eco and sign-off slack/clocks/routing/placement items (dev; mended sources),0.614,0.000,0.057,0,n/a,469230,n/a,119c6d1
+top_21,iquique_cmp,eco round 3 and sign-off slack/clocks/electrical items (dev; electrical fanout 9 on a trunk root),0.052,0.000,0.040,0,n/a,n/a,n/a,119c6d1

@@ -3,8 +3,9 @@ part_10 and top_21: both levels built on the mended sources
 
 Development build of both levels from the sources that mend review rows T9
 to T12 (gap bins in the lanes, the ``lane_valid`` mask, the clear bit kept
-through a core reset, the read pointer's 2.5 ns bound), with ``make
-top-eco`` in a development build folder (6 partition threads, 8 top
+through a core reset, the read pointer's 2.5 ns bound), the flow's
+inputs as in commit ``119c6d1``, with ``make top-eco`` in a development
+build folder (6 partition threads, 8 top
 threads), then sign-off's slack, clocks and electrical items at the top
 and slack, clocks, routing and placement at the partition
 (``signoff run ... --only``).
