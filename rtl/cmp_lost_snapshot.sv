@@ -69,6 +69,14 @@ module cmp_lost_snapshot (
     end
   end
 
+  // Run the four-phase handshake without pause on the core side
+  logic launch;
+  logic complete;
+  logic clear_pending;
+
+  assign launch = !request && !acknowledge_core;
+  assign complete = request && acknowledge_core;
+
   // Keep the clear bit through a core reset. The reset drops request while
   // the adc side may still read the bit, and the minimum reset length lets
   // the adc side see request fall before the next launch can change it.
@@ -77,14 +85,6 @@ module cmp_lost_snapshot (
       request_clear <= clear_pending;
     end
   end
-
-  // Run the four-phase handshake without pause on the core side
-  logic launch;
-  logic complete;
-  logic clear_pending;
-
-  assign launch = !request && !acknowledge_core;
-  assign complete = request && acknowledge_core;
 
   // A clear zeroes the snapshot at once, and every answer to a request that
   // was launched before the clear is dropped. An adc reset zeroes it too,

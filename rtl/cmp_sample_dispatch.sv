@@ -140,10 +140,11 @@ module cmp_sample_dispatch #(
   logic [1:0]       lane_even;
   logic [1:0]       lane_odd;
   logic             second_half;
-  logic [11:0]      seq;
+  logic [1:0]       seq;
   logic [LANES-1:0] targeted;
   logic [LANES-1:0] takes_odd;
-  logic [LANES-1:0][11:0] lane_seq;
+  logic [LANES-1:0] seq_bit0;
+  logic [LANES-1:0] seq_bit1;
   logic [LANES-1:0] carries_gap;
   logic [LANES-1:0] carries_low;
   logic             lanes_ready;
@@ -155,7 +156,7 @@ module cmp_sample_dispatch #(
     for (int lane = 0; lane < LANES; lane++) begin
       targeted[lane] = lane_even == 2'(lane) || lane_odd == 2'(lane);
       takes_odd[lane] = (LANES == 1) ? second_half : lane_odd == 2'(lane);
-      lane_seq[lane] = seq + {11'd0, takes_odd[lane]};
+      {seq_bit1[lane], seq_bit0[lane]} = seq + {1'b0, takes_odd[lane]};
     end
   end
 
@@ -167,11 +168,11 @@ module cmp_sample_dispatch #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (LANES == 1) begin
-        carries_gap[lane] = !lane_seq[lane][0];
+        carries_gap[lane] = !seq_bit0[lane];
         carries_low[lane] = 1'b0;
       end else begin
-        carries_gap[lane] = lane_seq[lane][0] == lane_seq[lane][1];
-        carries_low[lane] = lane_seq[lane][0] != lane_seq[lane][1];
+        carries_gap[lane] = seq_bit0[lane] == seq_bit1[lane];
+        carries_low[lane] = seq_bit0[lane] != seq_bit1[lane];
       end
     end
   end
@@ -217,7 +218,7 @@ module cmp_sample_dispatch #(
       end
       if (pop) begin
         lane_even <= (lane_odd == 2'(LANES - 1)) ? 2'd0 : lane_odd + 2'd1;
-        seq <= seq + 12'd2;
+        seq <= seq + 2'd2;
         if (lead_words != 2'd0) begin
           lead_words <= lead_words - 2'd1;
         end

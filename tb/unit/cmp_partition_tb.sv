@@ -223,13 +223,11 @@ module cmp_partition_tb;
     if (dut.smp_code[lane] != 5'(code) || dut.smp_level[lane] != 2'(level)
         || dut.smp_a[lane] != 2'(a) || dut.smp_b[lane] != 2'(b)
         || dut.smp_position[lane] != current_position || dut.smp_slot[lane] != 2'(current.slot)
-        || dut.smp_place[lane] != 10'(place)
-        || dut.u_dispatch.lane_seq[lane] != 12'(sample_number)) begin
-      fail($sformatf("sample %0d lane %0d: got code %0d level %0d a %0d b %0d pos %0d slot %0d place %0d seq %0d, expected %0d %0d %0d %0d %0d %0d %0d %0d",
+        || dut.smp_place[lane] != 10'(place)) begin
+      fail($sformatf("sample %0d lane %0d: got code %0d level %0d a %0d b %0d pos %0d slot %0d place %0d, expected %0d %0d %0d %0d %0d %0d %0d",
                      sample_number, lane, dut.smp_code[lane], dut.smp_level[lane], dut.smp_a[lane],
                      dut.smp_b[lane], dut.smp_position[lane], dut.smp_slot[lane], dut.smp_place[lane],
-                     dut.u_dispatch.lane_seq[lane], code, level, a, b, current_position, current.slot,
-                     place, sample_number % 4096));
+                     code, level, a, b, current_position, current.slot, place));
     end
     carrier = (LANES == 1) ? (sample_number % 2 == 0) : (sample_number % 2 == (sample_number / 2) % 2);
     low = LANES > 1 && !carrier;
