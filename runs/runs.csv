@@ -45,3 +45,4 @@ sign_07,iquique_cmp,eco round 1 (run stopped),-1.664,n/a,-0.971,n/a,n/a,n/a,n/a,
 top_20,iquique_cmp,eco round 3 and sign-off timing items (dev; platform clock balance),0.079,0.000,0.032,0,0,n/a,n/a,3befd58
 part_10,cmp_partition,eco and sign-off slack/clocks/routing/placement items (dev; mended sources),0.614,0.000,0.057,0,n/a,469230,n/a,119c6d1
 top_21,iquique_cmp,eco round 3 and sign-off slack/clocks/electrical items (dev; electrical fanout 9 on a trunk root),0.052,0.000,0.040,0,n/a,n/a,n/a,119c6d1
+top_21b,iquique_cmp,eco round 3 and sign-off slack/clocks/electrical items (dev; clock trunk root at most 8 branches),0.122,0.000,0.030,0,n/a,n/a,n/a,b82ab37

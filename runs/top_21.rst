@@ -1,5 +1,5 @@
-part_10 and top_21: both levels built on the mended sources
-==========================================================
+part_10, top_21 and top_21b: both levels built on the mended sources
+===========================================================================
 
 Development build of both levels from the sources that mend review rows T9
 to T12 (gap bins in the lanes, the ``lane_valid`` mask, the clear bit kept
@@ -63,9 +63,24 @@ each 450 um stretch of the north strip. Three stretches held only 2 or 3
 sinks that the placer had put apart, which made nine branches on
 ``clock_trunk_67`` (the framer's regional root). The script now merges
 the smallest strip cluster into its nearer neighbour until a root drives
-at most eight branches. top_21b reruns the top from the clock tree with it.
+at most eight branches.
 
-``make top-port-budget`` on top_21 passes 48 of 64 checks. The path that
+top_21b reran the top from the clock tree with that script (the same
+databases before it). The framer's root now drives eight branches, the
+three small clusters merged into their neighbours:
+
+=========================  ===============================================================
+stage                      top_21b
+=========================  ===============================================================
+ECO                        round 1 -1.238 ns (44), round 2 -0.034 ns (1), round 3
+                           +0.122 ns; hold +0.030 ns
+sign-off items             slack 30 of 30 (setup +0.122 ns, hold +0.030 ns), clocks 28 of
+                           28, electrical 19 of 19
+``make top-port-budget``   50 of 64; the mask's path from ``u_partition2/core_rst_n`` to
+                           ``lane_valid[1]`` +0.623 ns flat
+=========================  ===============================================================
+
+``make top-port-budget`` on top_21 passed 48 of 64 checks. The path that
 the ``lane_valid`` mask adds through the partition is met flat: its worst,
 from ``u_partition2/core_rst_n`` to ``lane_valid[1]``, has +0.272 ns of
 setup slack. The groups over their top share:

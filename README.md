@@ -71,7 +71,7 @@ needs a new signing run of `main`:
 - `lane_valid` at a restart and a core reset (row T10). The partition
   masks `lane_valid` with `restart`, `core_rst_n` and their registered
   copies. The path from those ports to `lane_valid` crosses the partition;
-  on top_21 its flat setup slack is +0.272 ns.
+  on top_21b its flat setup slack is +0.623 ns.
 - The clear bit through a core reset (row T11). `request_clear` has no
   reset and is loaded only with a new request, so a clear lands whole or
   is cancelled whole; a clear whose request reached the adc side takes
@@ -95,13 +95,12 @@ partition and 8 top threads, the same flow as `make signoff`):
 | level | result |
 |---|---|
 | `cmp_partition` | routed and ECO'd; sign-off slack, clocks, routing and placement pass, setup +0.614 ns, hold +0.057 ns |
-| `iquique_cmp` | global route no overflow, ECO -1.087, -0.157, +0.052 ns in three rounds (aim 0.05 met), hold +0.040 ns; sign-off slack (30/30) and clocks (28/28) pass, electrical failed on one clock trunk buffer with 9 loads (fixed in `clock_trunk.tcl`, run top_21b) |
+| `iquique_cmp` | top_21: global route no overflow, ECO +0.052 ns after three rounds, sign-off electrical failed on one clock trunk buffer with 9 loads; top_21b, with `clock_trunk.tcl` keeping a root to 8 branches: ECO -1.238, -0.034, +0.122 ns in three rounds (aim 0.05 met), hold +0.030 ns; sign-off slack (30/30), clocks (28/28) and electrical (19/19) pass |
 
-`make top-port-budget` on top_21 passes 48 of 64 checks, as on top_20:
-`adc_bus` passes, eight `core_clk` groups take 3.47 to 4.61 ns of top side
-against 3.3 ns, and four request-stage outputs miss the partition's hold
-minimum by 0.04 to 0.24 ns with positive flat hold (rows L12 and L13 stay
-open).
+`make top-port-budget` on top_21b passes 50 of 64 checks: `adc_bus`
+passes, eight `core_clk` groups take 3.46 to 4.61 ns of top side against
+3.3 ns, and three request-stage outputs miss the partition's hold minimum
+by 0.07 to 0.23 ns with positive flat hold (rows L12 and L13 stay open).
 
 ### sign_07
 
@@ -407,14 +406,13 @@ Open:
 - Release 4.0 is not signed off at either level. Run sign_07 signed off
   and released the partition of `77d75fd` and stopped in the top's first
   ECO round; `main` has changed both levels since (rows T9 to T12), and no
-  signing run has built it. On the development build top_21 the top's
-  sign-off electrical item failed on one clock trunk buffer with 9 loads,
-  which `clock_trunk.tcl` now prevents (run top_21b; see
-  `runs/top_21.rst` for what it reached). The sign-off and release of both
+  signing run has built it. On the development build (part_10, top_21b)
+  sign-off's slack, clocks and electrical items pass at the top and slack,
+  clocks, routing and placement at the partition. The sign-off and release of both
   levels, the hand-off check, the flat timing and clock checks, the strict
   antenna readings, IR drop, DRC, LVS, TopMetal2 spacing and utilization
   were not run on `main`'s sources.
-- `make top-port-budget` (rows L12 and L13): 48 of 64 on top_21, as
+- `make top-port-budget` (rows L12 and L13): 50 of 64 on top_21b, as
   listed above.
 - Sparse traffic, one word every 28 to 39 `adc_clk` cycles, fills the
   uplink with segment ends and raises the rate level to 3 (row T13, seen
@@ -451,7 +449,9 @@ Open:
   stage is not clocked while it is 0), so a mutant that removes it would
   survive; mutants have not been run on release 4.0's RTL outside `make
   ci`.
-- Mutant survivors. Of those left by sign_01 and sign_02, the lost run's
+- Mutant survivors. In `make ci` on `main`'s RTL the same mutants survive,
+  numbered anew: partition 20 (21 below) and 28, top 10 (9 below) and 13
+  (12 below). Of those left by sign_01 and sign_02, the lost run's
   `clear_gates` case (commit `0fd33b1`, after the release) catches top 22
   and 26 and control mutant 90, and the gating run's `busy_sweep` case
   (commit `1ff5ff2`) catches partition 14. The release runs of sign_04
