@@ -88,6 +88,10 @@ queues, and each lane counts its own sequence numbers. The documents also
 close ten gaps that a reader met in the interface, the specification and
 the model notes.
 
+`.ci/run` (which runs `make ci`) passed on a clean clone of `2ac121b` in
+41 minutes with only `PATH` and an empty `HOME`; the later commits change
+run records and this file.
+
 Development build of these sources (runs part_10 and top_21,
 `runs/top_21.rst`, picture `runs/top_21_gds.png`; a dev build folder, 6
 partition and 8 top threads, the same flow as `make signoff`):
