@@ -1088,8 +1088,8 @@ The check reads these registers through probes that it binds into
 bench instantiates the check only when ``RATE_BOUND_CHECK`` is defined, and
 ``tb/run_probed.py`` builds sign-off's bench again with it and runs all
 twelve runs. Sign-off's own bench, RTL and gate-level runs leave the check
-out; a gate-level run of it was tried before, where the netlist's flattened
-modules left only the fill-level crossings to check. In simulation the first synchronizer stage always takes a new read
+out: in a gate-level netlist the flattened modules leave only the
+fill-level crossings to check. In simulation the first synchronizer stage always takes a new read
 pointer on the first core edge after ``t0``, so a read crossing arrives on
 the 5th edge. The 6th edge of the bound covers a first stage that resolves an
 edge late, which simulation does not show.
@@ -1395,11 +1395,10 @@ has no logic in the domain.
        and ``irq`` low from the reset until 2 us after it ends (in the
        rate-bound build also no requantizer at level 3)
 
-The ``core_rst_n`` sweep of the bridge handshake found that a read was
-answered OKAY with 0 when the core side raised its acknowledge on the edge at
-which the synchronized core reset went low: the acknowledge was then high
-for one core cycle, which the hclk synchronizer could still catch, and the
-reset cleared the answer register before the hclk side took it. The answer
-register now keeps its value through a core reset, so such a read returns
-the value that the register held when the read was executed (see the
-interface's table of cases).
+The bridge's answer register keeps its value through a core reset. When the
+core side raises its acknowledge on the edge at which the synchronized core
+reset goes low, the acknowledge is high for one core cycle, which the hclk
+synchronizer can still catch, and the read then returns the value that the
+register held when the read was executed (see the interface's table of
+cases). The bridge sweep of ``resets_alone`` steps ``core_rst_n`` across
+that edge.
