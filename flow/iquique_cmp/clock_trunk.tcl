@@ -381,10 +381,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Put a buffer on the first free sites beside a gate, in the gate's row or
 # the rows next to it, and fix it there. The tree builder moves the driver
-# of a tree's root net to the centre of its sinks unless it is fixed.
+# of a tree's root net to the centre of its sinks unless it is fixed. Every
+# other fixed cell keeps 4 free sites on each side of the buffer: the
+# gates' enable registers are fixed too, and the repair after the tree may size
+# one up in place (sg13g2_sdfrbpq_1 to _2 is one site wider), which with
+# the buffer flush against it left two fixed cells overlapping and stopped
+# the detailed placement.
 proc place_beside {inst gate} {
   set block [ord::get_db_block]
   set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+  set clearance [expr {4 * $site}]
   set width [[$inst getMaster] getWidth]
   set gate_box [$gate getBBox]
   set height [expr {[$gate_box yMax] - [$gate_box yMin]}]
@@ -392,7 +398,10 @@ proc place_beside {inst gate} {
   foreach other [$block getInsts] {
     if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
     set box [$other getBBox]
-    if {abs([$box yMin] - [$gate_box yMin]) <= 2 * $height} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    if {abs([$box yMin] - [$gate_box yMin]) <= 2 * $height} {
+      set margin [expr {[$other getPlacementStatus] in {FIRM FIXED LOCKED} ? $clearance : 0}]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+    }
   }
   foreach offset [list 0 $height [expr {-$height}] [expr {2 * $height}] [expr {-2 * $height}]] {
     set y [expr {[$gate_box yMin] + $offset}]
