@@ -8,10 +8,8 @@ buffered branches, which the flow lays before the tree builder runs.
 ``link_clk`` and ``hclk`` stay in the top column, and the tree builder
 builds them from their ports.
 
-The measured tables come from run ``sign_06``, the clean one-command run of
-commit ``3886d20`` whose ECO'd top is release 3.1, and each names its run.
-The functional ECO of release 3.1 kept the tree and added 28 registers on
-existing ``core_clk`` leaves.
+The measured tables come from run ``sign_08``, which built release 4.0's
+layouts (``runs/sign_08.rst``), and each names its run.
 
 Trunks
 ------
@@ -180,7 +178,9 @@ The insertion table gives the skew of each domain as the last figure of each
 range, against the 0.7 ns limit. In run ``sign_01``, before the ECO padded the
 top's own groups to the partitions' mean arrival, the top's ungated flops
 started at 3.916 ns and the ``core_clk`` skew was 0.837 ns. Sign-off's clocks
-check passes on the layouts of ``sign_06`` (28 of 28 items).
+check passes on the layouts of ``sign_08`` (28 of 28 items), but the flat
+``core_clk`` skew there is 0.912 ns, over the 0.7 ns limit: the port
+modules' sinks span 3.958 to 4.870 ns (review row L20, open).
 
 The ECO aims every ``core_clk`` branch at the latest partition pin, or later
 where the top's own registers arrive later, so the trunk can take more than
@@ -218,7 +218,7 @@ Not measured here
 
 The script measures latency and does not judge slew or load, which sign-off
 checks and ``make checks-clock-slew`` reads at every tree pin (run
-``sign_06``: 110.4 ps worst at typical over 33,179 tree pins, against
+``sign_08``: 111.2 ps worst at typical over 33,621 tree pins, against
 150 ps). The typical corner is not measured here.
 
 Refreshing the figures
@@ -229,8 +229,8 @@ then run:
 
 .. code-block:: text
 
-   make clock-regions CLOCK_REGIONS_RUN=sign_06
-   make clocking-tables CLOCK_REGIONS_RUN=sign_06
+   make clock-regions CLOCK_REGIONS_RUN=sign_08
+   make clocking-tables CLOCK_REGIONS_RUN=sign_08
 
 The run name goes into every table's caption. ``make clocking-tables``
 writes ``doc/clocking_regions.inc`` and ``doc/integration_latency.inc``, and
@@ -239,7 +239,8 @@ no document table. ``make clock-regions-bad-input`` shows the script
 stopping on a top netlist whose partitions have no ``core_clk`` pin
 connected and on a missing SPEF.
 
-For an ECO'd top, ``make eco-doc-tables DOC_RUN=NAME`` measures the ECO's
-layout with the same scripts and writes every generated table of the
-documents from it. The tables of release 3.1 were written that way from
-``sign_06``.
+The tables of release 3.1 were written from ``sign_06`` by ``make
+eco-doc-tables`` of commit ``3886d20`` (kept in ``eco/release_3_1/``).
+A measurement left in ``build/checks/clock_regions`` under another run's
+name stops the tables; measure into a folder of the run's own with
+``CLOCK_REGIONS_OUT``, as sign_08's tables were.

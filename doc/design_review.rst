@@ -17,7 +17,8 @@ release 4.0's changes to the mainline RTL: T8 takes release 3.1's patch into
 it, and L16 removes the cause of row L13. Row L15 comes from the timing of
 release 3.1's databases. Rows T9 to T12 are faults in release 4.0's RTL and
 constraints, found by simulation and by reading them against the contract,
-and row T13 is a weakness that the review of their fixes found. That
+and row T13 is a weakness that the review of their fixes found. Row
+L20 comes from the own checks of release 4.0's run sign_08. That
 review, made apart from their writing, worked ``LANES`` of 1 to 3, steps
 around each boundary and the timestamp wrap, gap mode turning on and off,
 restarts and resets in gap mode, segment ends between a word's two
@@ -616,10 +617,12 @@ in ``runs/``, not here.
        entries of ``signoff/cmp_partition.toml`` take them (commit
        ``baf9739``). Run part_09 closes the partition against them (setup
        +0.631 ns, hold +0.045 ns), and release 4.0's run sign_07 signs it
-       off and releases it (setup +0.707 ns, hold +0.043 ns). Open until a
-       top built on that partition passes ``make top-port-budget`` in a
-       release run (sign_07's top stopped in its ECO); release 3.1 keeps
-       3.0 and 11.0 ns.
+       off and releases it (setup +0.707 ns, hold +0.043 ns); release 4.0's
+       run sign_08 signs off and releases its partition (setup +0.626 ns,
+       hold +0.067 ns). Open until a top built on that partition passes
+       ``make top-port-budget``: on sign_08's top ``adc_bus`` passes and
+       the ``core_clk`` groups of row L13 do not; release 3.1 keeps 3.0
+       and 11.0 ns.
      - ``make top-port-budget`` on sign_05 (partition side meets the new
        budget on every group, by +2.293 ns or more), run part_09,
        ``make checks-flat-timing``
@@ -646,7 +649,12 @@ in ``runs/``, not here.
        49 of 64 checks, top sides of eight groups at 3.33 to 5.08 ns
        (``lane_valid`` 5.083, ``cfg_rdata`` 4.582, ``cfg_rvalid`` 3.826 ns),
        and the request stage's outputs 0.06 to 0.16 ns past the partition's
-       hold minimum, with every flat slack positive
+       hold minimum, with every flat slack positive. Release 4.0 (run sign_08): 50
+       of 64 checks; the top side of six groups is over 3.3 ns
+       (``cfg_rdata`` 4.624, ``cfg_rvalid`` 4.216, ``status_lost`` 4.100,
+       ``status_busy`` 3.884, ``lane_data`` 3.514, ``lane_valid``
+       3.308 ns) and four request-stage groups miss the hold minimum by
+       0.053 to 0.247 ns, every flat slack positive; the row stays open
    * - D1
      - The plan puts the partition's grid on Metal5 and TopMetal1 over the
        whole partition. A Metal5 line over the cells that spans rails of both
@@ -733,8 +741,10 @@ in ``runs/``, not here.
        window's bound becomes 36.4 of its 40 cycles. Rate level, restart
        and resets keep their latency. The specification derives every
        window that holds a gate open again with the stages, and a word
-       held in a lane stage keeps its partition's gate open. The
-       layout is not built yet, so row L13 stays open.
+       held in a lane stage keeps its partition's gate open. Release
+       4.0's layout (run sign_08) places each port module in the north
+       strip above its partition; row L13 gives the top's sides that it
+       measures.
      - top testbench on the RTL: ten of twelve runs pass. ``lost`` and
        ``resets_alone`` fail on timing that the testbench assumed, which
        the longer partition access moves (the lost run's reads no longer
@@ -759,10 +769,11 @@ in ``runs/``, not here.
        spares_01: the partition with 250 spares passes 22 of 22 sign-off
        items outside the function and project groups. Run spares_02: the
        top's hooks on sign_06's top give 70 spares and 171 port diodes
-       through global route. No top has been routed with them.
+       through global route. Run sign_08 routes and signs off both levels
+       with them (release 4.0).
      - ``make spares-bad-input`` (in ``make ci``), runs spares_01,
-       spares_02 and sign_07 (the partition's spares in its signed-off and
-       released layout; the top's not routed to the end)
+       spares_02, sign_07 (the partition's spares) and sign_08 (both
+       levels' spares in the signed-off and released layouts)
    * - L18
      - On release 4.0's sources the top does not yet reach detailed
        routing (run top_18, on release 3.1's partition views). The repair
@@ -792,7 +803,8 @@ in ``runs/``, not here.
        partition views the top then routes globally with no overflow
        (Metal3 30.6%, Metal5 17.1%), no setup repair and setup +0.30 ns,
        level_copy[0] +0.45 ns at global-route parasitics.
-     - runs top_18 and top_19 (``runs/top_18.rst``, ``runs/top_19.rst``)
+     - runs top_18 and top_19 (``runs/top_18.rst``, ``runs/top_19.rst``);
+       run sign_08 routes the top with no overflow and signs it off
    * - L19
      - Release 3.1's ECO hung the clear window's registers on clock leaves
        up to 938 um from their data, and its strict antenna reading had two
@@ -802,13 +814,25 @@ in ``runs/``, not here.
      - minor
      - release 4.0's sources: the clear window and every new register are
        placed by the base flow and clocked by the tree; the top's ECO runs
-       to the 0.05 ns aim in at most five rounds. Open: in sign_07 the
-       partition's strict reading has 2 gates at 203.1 (none over 220), and
-       the top's ECO stopped after its first round (-1.664 ns, the Metal5
-       clock balance, fixed in ``3befd58``), so the top's strict reading
-       and the ECO's end against the aim are not measured on release 4.0.
+       to the 0.05 ns aim in at most five rounds. Release 4.0 (run
+       sign_08): the ECO stops at +0.097 ns after its third round, and the
+       strict reading finds no gate over 200 at either level (sign_07's
+       partition had 2 at 203.1).
      - ``make antenna-strict`` (partition part run by hand in sign_07),
-       run sign_07
+       runs sign_07 and sign_08
+   * - L20
+     - In release 4.0's layout (run sign_08) the flat ``core_clk`` skew
+       across partitions and top is 0.912 ns, against the specification's
+       0.7 ns a domain. The earliest sink is
+       ``g_port[3].u_port.level_copy[0]`` at 3.958 ns and the latest
+       ``g_port[0].u_port.answer_data[11]`` at 4.870 ns, both in the port
+       modules; the partitions' own sinks lie at 4.368 to 4.718 ns and the
+       column's at 3.958 to 4.870 ns. Sign-off's clocks item passes.
+     - serious
+     - open: the cause has not been traced. The port modules' gated
+       registers hang on a tap at the end of their partition's branch,
+       and the level copies on the column's balance.
+     - ``make checks-clock-tree`` (fails on sign_08)
 
 The coder lane's forwarding (same context on consecutive bins) and the fixed
 levels are not review findings. They are checked by the same_context
@@ -832,7 +856,9 @@ fixed_l3 runs.
      - occupancy run (every second word, random 25%, 50%, 75%), exact gap
        bin counts in ``segments`` and ``halves``, model cases
        ``top_gaps_l1`` and the lane cases, ``model/test_model.py`` round
-       trips with long gaps, slot jumps, lane ends and restarts
+       trips with long gaps, slot jumps, lane ends and restarts; in
+       sign_08's bench item at both levels ``lost_samples`` is 0 for every
+       occupancy pattern
    * - T10
      - ``cmp_partition`` registers ``restart`` and ``core_rst_n`` before its
        lanes see them, so ``lane_valid`` stayed high and a word moved in
@@ -862,7 +888,8 @@ fixed_l3 runs.
      - moderate
      - The crossing is bounded at 2.5 ns in both modes, below
        12.5 - 8.51 = 3.99 ns with 0.7 ns of skew in each domain.
-     - sign-off's slack, ``make read-pointer-bound``
+     - sign-off's slack (sign_08: both modes, SIGNOFF PASS),
+       ``make read-pointer-bound``
    * - T13
      - Sparse words, one every 28 to 39 ``adc_clk`` cycles, make every lane
        end its segment after each sample. The end and level event packets

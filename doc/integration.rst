@@ -5,8 +5,9 @@ Integration notes
 edge and the uplink serializer and chip fabric on its west edge. It is an
 L-shaped hard block with ``cmp_partition`` placed four times inside it. The
 ports and their function are in :doc:`interface`. The tables come from run
-``sign_06``, the clean one-command run of commit ``3886d20`` whose ECO'd top
-is release 3.1, and each names its run. The generated ones say which make target
+``sign_08``, the run that built release 4.0 (``runs/sign_08.rst``), and each
+names its run, except the top's spare table (below), which still gives run
+``spares_02``. The generated ones say which make target
 writes them again, and ``make doc-tables DOC_RUN=NAME`` writes all of them
 from one run's layouts and hand-off views.
 
@@ -123,24 +124,24 @@ Scan is full and mux-based, with 20 chains at the top. Each chain holds flops
 of one clock only. Chains 0 to 15 run through the partitions, four in each
 partition ``p`` on top chains ``4p`` to ``4p+3``. The lengths below were
 traced with ``flow/scan/scan_chains.py`` by the scan flush check on the
-final netlists of run ``sign_06`` (release 3.1):
+final netlists of run ``sign_08`` (release 4.0):
 
 ==============  ============  =======================================
 chain           clock         flops
 ==============  ============  =======================================
-``4p``          core_clk      1,259 (partition ``p`` chain 0)
-``4p+1``        core_clk      1,259 (partition ``p`` chain 1)
-``4p+2``        core_clk      1,260 (partition ``p`` chain 2)
+``4p``          core_clk      1,239 (partition ``p`` chain 0)
+``4p+1``        core_clk      1,239 (partition ``p`` chain 1)
+``4p+2``        core_clk      1,239 (partition ``p`` chain 2)
 ``4p+3``        adc_clk       132 (partition ``p`` chain 3)
-16              core_clk      667 (top)
+16              core_clk      1,159 (top)
 17              adc_clk       6 (top)
 18              link_clk      134 (top)
 19              hclk          120 (top)
 ==============  ============  =======================================
 
-The 20 chains hold 16,567 flops. Release 3.1 added the clear window's 28
-registers to chain 16 (639 flops in release 3.0). The 9 spare scan flops
-are in no chain, and their clocks are tied. Shift runs at 25 MHz (40 ns) on all four
+The 20 chains hold 16,815 flops; chain 16 holds the port modules and the
+clear window with the top's other ``core_clk`` flops. The spare scan flops
+of both levels are in no chain, and their clocks are tied. Shift runs at 25 MHz (40 ns) on all four
 clock ports with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` selects
 the scan input at every scan flop and forces every clock gate open.
 ``test_mode`` passes the reset pins to the flops past their synchronizers.
@@ -198,8 +199,8 @@ above). Sign-off takes one IR-drop source inside each strap end, from
 The block's static drop limit is 2% of the supply on each rail, shared as
 1.0% in the top, from the strap ends to the partitions' pins, and 1.0% in the
 partition, from its pins to its cells. The top passes sign-off's IR check fed
-at those points (run ``sign_06``: 0.32%), and the partition passes its own
-(0.05%). Your own drop budget therefore ends at the strap ends.
+at those points (run ``sign_08``: 0.417%), and the partition passes its own
+(0.054%). Your own drop budget therefore ends at the strap ends.
 
 Where your TopMetal2 lines wider than 5 um run beside the block's straps for
 over 50 um, keep 5 um between them (the kit's rule TM2.bR).
@@ -234,7 +235,7 @@ layer, and each partial area to the layer that it names. Where a cell or
 the partition states partial areas on its own pin, those are added in
 place of the pin's shapes, so the top's LEF includes the partition's metal
 behind a top pin that reaches a partition pin directly. An input that
-reaches no gate states a gate area of 0. In run ``sign_06`` these are the
+reaches no gate states a gate area of 0. In run ``sign_08`` these are the
 AHB-Lite inputs that the slave does not use (``HBURST``, ``HPROT``,
 ``HMASTLOCK``, ``HTRANS[0]``, ``HWDATA[31:30]``).
 
@@ -378,12 +379,12 @@ a table that a short ``at_mean_arrival`` procedure reads, and source no
 other file. Read them in OpenSTA or another Tcl-based timer that accepts
 ``-reference_pin``.
 
-Both levels of release 3.1 pass sign-off in run ``sign_06``, in their
+Both levels of release 4.0 pass sign-off in run ``sign_08``, in their
 sign-off runs and in their release runs on the same layouts, and the strict
-antenna reading of ``make antenna-strict`` passes at both
-(``runs/sign_06.rst``). The reference tables above read the hand-off views
-that ``make eco-handoff`` wrote in that run, with the shift Liberty and the
-antenna areas.
+antenna reading of ``make antenna-strict`` finds no gate over 200 at either
+(``runs/sign_08.rst``). The reference tables above read the hand-off views
+that ``make handoff`` wrote in that run (``make handoff-check`` 63 of 63),
+with the shift Liberty and the antenna areas.
 
 Decoding the uplink
 -------------------

@@ -46,3 +46,5 @@ top_20,iquique_cmp,eco round 3 and sign-off timing items (dev; platform clock ba
 part_10,cmp_partition,eco and sign-off slack/clocks/routing/placement items (dev; mended sources),0.614,0.000,0.057,0,n/a,469230,n/a,119c6d1
 top_21,iquique_cmp,eco round 3 and sign-off slack/clocks/electrical items (dev; electrical fanout 9 on a trunk root),0.052,0.000,0.040,0,n/a,n/a,n/a,119c6d1
 top_21b,iquique_cmp,eco round 3 and sign-off slack/clocks/electrical items (dev; clock trunk root at most 8 branches),0.122,0.000,0.030,0,n/a,n/a,n/a,b82ab37
+sign_08,cmp_partition,sign-off and release (SIGNOFF PASS; clean clone of 816ca23),0.626,0.000,0.067,0,0,468206,0.585,816ca23
+sign_08,iquique_cmp,sign-off and release (SIGNOFF PASS; top flow of 3ee5152 in the same build folder),0.097,0.000,0.035,0,0,242859,0.594,bd18a44

@@ -3,38 +3,46 @@ cmp_partition,bench_cycles,15289
 cmp_partition,bench_drain_us,9.901
 cmp_partition,bench_lane_bins_per_cycle,1
 cmp_partition,bench_lost_samples,0
+cmp_partition,bench_lost_samples_every_second,0
+cmp_partition,bench_lost_samples_random_25,0
+cmp_partition,bench_lost_samples_random_50,0
+cmp_partition,bench_lost_samples_random_75,0
 cmp_partition,bench_partition_msps,80
-cmp_partition,cell_area_um2,472042
-cmp_partition,core_area_um2,1.36132e+06
-cmp_partition,die_area_um2,1.40616e+06
+cmp_partition,cell_area_um2,468206
+cmp_partition,core_area_um2,1.35965e+06
+cmp_partition,die_area_um2,1.40266e+06
 cmp_partition,excepted_endpoints,304
 cmp_partition,exceptions,40
-cmp_partition,hold_slack_ns,0.04259
+cmp_partition,hold_slack_ns,0.066746
 cmp_partition,max_delays_ns,12
 cmp_partition,period_ns,8.5106
-cmp_partition,power_mw,22.1168
-cmp_partition,setup_slack_ns,0.706764
-cmp_partition,synth_cells,19160
-cmp_partition,timed_endpoints,16430
-cmp_partition,wire_length_um,1.18891e+06
-iquique_cmp,bench_cycles,15148
-iquique_cmp,bench_drain_us,9.736
+cmp_partition,power_mw,21.9507
+cmp_partition,setup_slack_ns,0.625543
+cmp_partition,synth_cells,19265
+cmp_partition,timed_endpoints,16198
+cmp_partition,wire_length_um,1.15145e+06
+iquique_cmp,bench_cycles,15289
+iquique_cmp,bench_drain_us,9.901
 iquique_cmp,bench_lane_bins_per_cycle,1
 iquique_cmp,bench_lost_samples,0
+iquique_cmp,bench_lost_samples_every_second,0
+iquique_cmp,bench_lost_samples_random_25,0
+iquique_cmp,bench_lost_samples_random_50,0
+iquique_cmp,bench_lost_samples_random_75,0
 iquique_cmp,bench_partition_msps,80
-iquique_cmp,cell_area_um2,163987
+iquique_cmp,cell_area_um2,242859
 iquique_cmp,core_area_um2,1.03681e+07
 iquique_cmp,die_area_um2,1.03681e+07
 iquique_cmp,excepted_endpoints,455
 iquique_cmp,exceptions,40
-iquique_cmp,hold_slack_ns,0.048293
-iquique_cmp,max_delays_ns,8
+iquique_cmp,hold_slack_ns,0.03454
+iquique_cmp,max_delays_ns,10.5
 iquique_cmp,period_ns,8.5106
-iquique_cmp,power_mw,98.1917
-iquique_cmp,setup_slack_ns,0.07117
-iquique_cmp,synth_cells,4123
-iquique_cmp,timed_endpoints,4440
-iquique_cmp,wire_length_um,1.47703e+06
+iquique_cmp,power_mw,102.635
+iquique_cmp,setup_slack_ns,0.097093
+iquique_cmp,synth_cells,6500
+iquique_cmp,timed_endpoints,6548
+iquique_cmp,wire_length_um,1.83186e+06
 iquique_cmp_eco,bench_cycles,15148
 iquique_cmp_eco,bench_drain_us,9.736
 iquique_cmp_eco,bench_lane_bins_per_cycle,1
