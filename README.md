@@ -103,8 +103,8 @@ What release 4.0 holds against release 3.1, with the review row of each:
 - ADC gaps coded in the lanes (T9). While gap mode is on (from a position
   event until 256 contiguous words), each word's step is coded as gap
   bins split between the word's two samples, with a 10-bit extension for
-  long steps, so no sample is lost for any pattern of valid words at or
-  below 80 MS/s a partition. The bench's `occupancy` run prints
+  long steps, in place of a position event for each sample. The bench's
+  `occupancy` run prints
   `lost_samples` 0 for a word every second cycle and for random 25%, 50%
   and 75% occupancy (sign_08: 0 in each).
 - `lane_valid` held low at the partition's ports in the restart cycle and
@@ -115,9 +115,9 @@ What release 4.0 holds against release 3.1, with the review row of each:
   a new request (T11), so a clear lands whole or is cancelled whole
   (`make lost-clear`).
 - The read pointer's crossing into `core_clk` bounded at 2.5 ns in both
-  modes (T12), below the 3.99 ns between a link step and a core edge less
-  0.7 ns of skew in each domain (`make read-pointer-bound`; timed by
-  sign-off's slack item).
+  modes (T12), below 12.5 - 8.51 = 3.99 ns less 0.7 ns of skew in each
+  domain, 2.589 ns (`make read-pointer-bound`; timed by sign-off's slack
+  item).
 - The top's flow: a clock-trunk root buffer keeps 4 free sites from every
   fixed cell (`1dccc1c`), Metal3's global-route adjustment is 0.4
   (`3ee5152`), and the timing ECO runs to a 0.05 ns setup aim in at most
@@ -328,7 +328,7 @@ Open:
   an adc reset that keeps the slot in step with the timestamp (2 of the 3
   in `resets_alone`, and four of the reset sweep's cycles) the new
   timestamps, coded as gap bins, are not checked there; the model's round
-  trips cover the coding itself.
+  trips test the coding itself.
 - `make integration-spare-tables` stops on sign_08's top: the port diode
   `port_diode_148` stands more than 20 um from every gate on
   `link_rst_n`. The cause has not been traced; `doc/integration_spares_top.inc`
