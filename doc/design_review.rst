@@ -834,10 +834,6 @@ in ``runs/``, not here.
        and the level copies on the column's balance.
      - ``make checks-clock-tree`` (fails on sign_08)
 
-The coder lane's forwarding (same context on consecutive bins) and the fixed
-levels are not review findings. They are checked by the same_context
-(``gaps_l1_same_context`` in release 3.1's testbench), fixed_l0 and
-fixed_l3 runs.
    * - T9
      - ADC words with gaps, for example a valid word in every second
        ``adc_clk`` cycle, each started a position event for both of their
@@ -902,3 +898,8 @@ fixed_l3 runs.
        the peak to rates at which it fits.
      - scratch simulations of the RTL for 2 and 10 ms (not in the
        testbench)
+
+The coder lane's forwarding (same context on consecutive bins) and the fixed
+levels are not review findings. They are checked by the same_context
+(``gaps_l1_same_context`` in release 3.1's testbench), fixed_l0 and
+fixed_l3 runs.
