@@ -830,8 +830,14 @@ in ``runs/``, not here.
        column's at 3.958 to 4.870 ns. Sign-off's clocks item passes.
      - serious
      - open: the cause has not been traced. The port modules' gated
-       registers hang on a tap at the end of their partition's branch,
-       and the level copies on the column's balance.
+       registers hang on a tap at the end of their partition's branch.
+       In sign_08 each port module spans 4.196 to 4.870 ns (partition
+       0), 4.070 to 4.798, 4.173 to 4.581 and 3.958 to 4.508 ns
+       (partition 3), while the partitions' pins lie within 58 ps; 146
+       of the top's sinks are at 4.7 ns or later, all in the port
+       modules of partitions 0 and 1. After the tree, at placement
+       parasitics, the clock balance read the port modules' groups at a
+       mean of 4.12 to 4.17 ns against its 4.187 ns aim.
      - ``make checks-clock-tree`` (fails on sign_08)
 
    * - T9
