@@ -835,9 +835,7 @@ in ``runs/``, not here.
        0), 4.070 to 4.798, 4.173 to 4.581 and 3.958 to 4.508 ns
        (partition 3), while the partitions' pins lie within 58 ps; 146
        of the top's sinks are at 4.7 ns or later, all in the port
-       modules of partitions 0 and 1. After the tree, at placement
-       parasitics, the clock balance read the port modules' groups at a
-       mean of 4.12 to 4.17 ns against its 4.187 ns aim.
+       modules of partitions 0 and 1.
      - ``make checks-clock-tree`` (fails on sign_08)
 
    * - T9
