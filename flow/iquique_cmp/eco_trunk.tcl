@@ -83,20 +83,31 @@ proc chain_start {sink} {
   error "eco_trunk: no branch start above [[$sink getInst] getName]"
 }
 
-# Pad the early branches to some sinks at their start until the sinks
-# arrive within 40 ps of the latest one or of an aim
+# Pad the early branches to some sinks until the sinks arrive within 40 ps
+# of the latest one or of an aim. The starter gives the input pin that a
+# pad goes in front of and the cell that the pad is put beside.
 set pad_masters [list sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1]
 set pad_count 0
 proc balance_sinks {label sinks aim starter} {
   global block dbu pad_masters pad_count
+  set stuck {}
   for {set round 0} {$round < 60} {incr round} {
     set arrivals [lmap sink $sinks { arrival_at $sink }]
     set latest [expr {max([tcl::mathfunc::max {*}$arrivals], $aim)}]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     if {$latest - $earliest <= 0.04} break
-    set sink [lindex $sinks [lsearch -exact $arrivals $earliest]]
-    set start [$starter $sink]
-    set input [$start findITerm A]
+
+    # Take the earliest sink that a pad can still move
+    set sink ""
+    foreach other $sinks arrival $arrivals {
+      if {[lsearch -exact $stuck $other] >= 0 || $arrival >= $latest - 0.04} continue
+      if {$sink eq "" || $arrival < $sink_arrival} {
+        set sink $other
+        set sink_arrival $arrival
+      }
+    }
+    if {$sink eq ""} break
+    lassign [$starter $sink] input anchor
 
     # Try each pad, longest first, and keep the first that does not overshoot
     set kept 0
@@ -109,7 +120,7 @@ proc balance_sinks {label sinks aim starter} {
       [$pad findITerm A] connect $net
       [$pad findITerm X] connect $padded
       $input connect $padded
-      lassign [$start getLocation] x y
+      lassign [$anchor getLocation] x y
       $pad setLocation [expr {$x - round(4 * $dbu)}] $y
       $pad setPlacementStatus PLACED
       set after [arrival_at $sink]
@@ -123,12 +134,57 @@ proc balance_sinks {label sinks aim starter} {
       odb::dbInst_destroy $pad
       odb::dbNet_destroy $padded
     }
-    if {!$kept} break
+    if {!$kept} { lappend stuck $sink }
   }
   foreach sink $sinks arrival $arrivals {
     puts [format "eco_trunk: %s/%s arrival %.3f ns" [[$sink getInst] getName] [[$sink getMTerm] getName] $arrival]
   }
   puts [format "eco_trunk: %s spread %.3f ns after %d rounds" $label [expr {$latest - $earliest}] $round]
+}
+
+# Starters: the first buffer of a partition's branch, or a buffer of its
+# own in front of the partition pin where the branch's last net also clocks
+# a port module's gated group. A pad at the branch's start delays that
+# group with the pin: in sign_08 the pads that brought u_partition0's and
+# u_partition1's pins to the others' put those port modules' answer
+# registers 0.3 ns behind the partitions' registers. The pin's buffer
+# drives the pin's 82 fF as the branch's last buffer did, and the pads go
+# in front of it.
+proc branch_input {sink} {
+  set start [branch_start $sink]
+  list [$start findITerm A] $start
+}
+set pin_buffer_count 0
+proc pin_input {sink} {
+  global block
+  set net [$sink getNet]
+  set driver [driver_of $net]
+  if {$driver ne "" && [string match eco_trunk_pin_buffer_* [$driver getName]]} {
+    return [list [$driver findITerm A] $driver]
+  }
+  set others [llength [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $sink} { set iterm } else continue }]]
+  if {!$others} {
+    return [branch_input $sink]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "eco_trunk_pin_buffer_$::pin_buffer_count"]
+  set driven [odb::dbNet_create $block "eco_trunk_pin_buffer_${::pin_buffer_count}_out"]
+  incr ::pin_buffer_count
+  $driven setSigType CLOCK
+  $sink disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  $sink connect $driven
+  lassign [$driver getLocation] x y
+  $buffer setLocation [expr {$x - round(8 * $::dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "eco_trunk: %s/%s has a buffer of its own on the tap of %s" [[$sink getInst] getName] \
+    [[$sink getMTerm] getName] [$driver getName]]
+  list [$buffer findITerm A] $buffer
+}
+proc chain_input {sink} {
+  set start [chain_start $sink]
+  list [$start findITerm A] $start
 }
 
 # Aim every partition branch at the latest pin, or later where the top's
@@ -142,7 +198,7 @@ foreach pin_name {core_clk adc_clk} {
   set aim [expr {[top_register_mean $pin_name] - [dict get $partition_latency $pin_name]}]
   puts [format "eco_trunk: %s top registers at %.3f ns, so the pins aim at %.3f ns or the latest pin" \
     $pin_name [top_register_mean $pin_name] $aim]
-  balance_sinks $pin_name $sinks $aim branch_start
+  balance_sinks $pin_name $sinks $aim pin_input
 }
 
 # Bring the partitions' reset stages, each at the end of its own branch
@@ -157,16 +213,18 @@ foreach domain {core adc} {
   if {[llength $sinks] != 4} {
     error "eco_trunk: found [llength $sinks] $domain reset stages, not 4"
   }
-  balance_sinks "$domain reset stages" $sinks 0.0 chain_start
+  balance_sinks "$domain reset stages" $sinks 0.0 chain_input
 }
 
 # Bring the top's own core_clk groups to the partitions' mean register
 # arrival, as the trunk plan asks: each group hangs on the root net through
 # a chain of its own, and is padded after its regional gate, or at its
-# start where it has none. On the signing run of 5ed6d2d the pins could not
-# come as early as the top's registers, so the framer's group stayed 0.44
-# ns and the ungated group 0.19 ns ahead of the partitions' registers, and
-# the domain's flat skew read 0.837 ns against 0.7.
+# start where it has none. The port modules' gated groups hang on the tap
+# at the end of each partition's branch and are padded at their own start
+# there. On the signing run of 5ed6d2d the pins could not come as early as
+# the top's registers, so the framer's group stayed 0.44 ns and the
+# ungated group 0.19 ns ahead of the partitions' registers, and the
+# domain's flat skew read 0.837 ns against 0.7.
 proc is_clock_cell {inst} {
   set master [[$inst getMaster] getName]
   expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]
@@ -186,13 +244,23 @@ proc loads_of {net} {
   }
   return $loads
 }
+# The loads of a net that carry the clock on: an antenna diode has an
+# input pin too, and the port's diode made the walk from the clock port
+# stop at the port's own net, so that no group was found (sign_08)
+proc clock_loads_of {net} {
+  lmap iterm [loads_of $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL" || [string match *antenna* [$master getName]]} continue
+    set iterm
+  }
+}
 proc sinks_under {inst} {
   set sinks {}
   set queue [list [[output_of $inst] getNet]]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    foreach iterm [loads_of $net] {
+    foreach iterm [clock_loads_of $net] {
       set load [$iterm getInst]
       if {[is_clock_cell $load]} {
         if {[[$iterm getMTerm] getName] ni {A CLK}} continue
@@ -207,113 +275,135 @@ proc sinks_under {inst} {
 proc mean_of {sinks} {
   expr {[tcl::mathop::+ {*}[lmap sink $sinks { arrival_at $sink }]] / double([llength $sinks])}
 }
+proc has_partition {sinks} {
+  expr {[llength [lmap sink $sinks {
+    if {[[[$sink getInst] getMaster] getName] eq "cmp_partition"} { set sink } else continue }]] > 0}
+}
+
+# Put a pad in front of an input pin, beside a cell, and keep it where the
+# mean arrival of some sinks stays within 20 ps past an aim; give 1 if one
+# was kept
+proc pad_before {input anchor sinks aim} {
+  global block dbu pad_masters pad_count
+  foreach name $pad_masters {
+    set net_in [$input getNet]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $name] "eco_trunk_pad_$pad_count"]
+    set padded [odb::dbNet_create $block "eco_trunk_pad_${pad_count}_out"]
+    $padded setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $net_in
+    [$pad findITerm X] connect $padded
+    $input connect $padded
+    lassign [$anchor getLocation] x y
+    $pad setLocation [expr {$x - round(4 * $dbu)}] $y
+    $pad setPlacementStatus PLACED
+    if {[mean_of $sinks] <= $aim + 0.02} {
+      incr pad_count
+      return 1
+    }
+    $input disconnect
+    $input connect $net_in
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $padded
+  }
+  return 0
+}
+
+# Bring one group to the aim: pad at its point until its mean arrival is
+# within 40 ps of the aim, then pad each leaf that still arrives over
+# 0.15 ns ahead of the aim, such as a lone register on a tap of its own
+# (u_bridge's cfg_valid[2], 0.35 ns ahead of its group in sign_01)
+proc align_group {clock_name point aim} {
+  set sinks [sinks_under $point]
+  set before [mean_of $sinks]
+  set input [input_of $point]
+  set cells 0
+  for {set round 0} {$round < 60 && [mean_of $sinks] < $aim - 0.04} {incr round} {
+    if {![pad_before $input $point $sinks $aim]} break
+    incr cells
+  }
+  set leaves [dict create]
+  foreach sink $sinks {
+    set driver [driver_of [$sink getNet]]
+    if {$driver eq "" || ![is_clock_cell $driver] || [string match *gcp* [[$driver getMaster] getName]]} continue
+    dict lappend leaves $driver $sink
+  }
+  set leaf_cells 0
+  set leaf_count 0
+  dict for {driver driven} $leaves {
+    set leaf_loads [clock_loads_of [[output_of $driver] getNet]]
+    if {[llength $leaf_loads] != [llength $driven] || [mean_of $driven] >= $aim - 0.15} continue
+    set leaf_input [input_of $driver]
+    incr leaf_count
+    for {set round 0} {$round < 20 && [mean_of $driven] < $aim - 0.04} {incr round} {
+      if {![pad_before $leaf_input $driver $driven $aim]} break
+      incr leaf_cells
+    }
+  }
+  set arrivals [lmap sink $sinks { arrival_at $sink }]
+  puts [format "eco_trunk: %s group at %s: %d early leaves padded with %d cells" $clock_name [$point getName] $leaf_count $leaf_cells]
+  puts [format "eco_trunk: %s group at %s: %d sinks from %.3f to %.3f ns on average with %d pad cells, %.3f to %.3f ns" \
+    $clock_name [$point getName] [llength $sinks] $before [mean_of $sinks] $cells \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 foreach clock_name {core_clk} {
   set net [[$block findBTerm $clock_name] getNet]
-  while {[llength [loads_of $net]] == 1} {
-    set net [[output_of [[lindex [loads_of $net] 0] getInst]] getNet]
+  while {[llength [clock_loads_of $net]] == 1} {
+    set net [[output_of [[lindex [clock_loads_of $net] 0] getInst]] getNet]
   }
   set pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "cmp_partition"} { lappend pins [$inst findITerm $clock_name] }
   }
   set aim [expr {[mean_of $pins] + [dict get $partition_latency $clock_name]}]
-  puts [format "eco_trunk: %s partition registers at %.3f ns on average, the top's groups aim there" $clock_name $aim]
-  foreach start [loads_of $net] {
-    # Walk the group's chain to the net where it fans out, and pad after
-    # the last clock gate on the way
+  puts [format "eco_trunk: %s partition registers at %.3f ns on average, the top's groups on %s aim there" \
+    $clock_name $aim [$net getName]]
+
+  # The groups on the root: walk each chain to the net where it fans out,
+  # and pad after the last clock gate on the way
+  set root_groups 0
+  foreach start [clock_loads_of $net] {
     set head [$start getInst]
     if {![is_clock_cell $head]} continue
     set point $head
     set inst $head
     for {set depth 0} {$depth < 64} {incr depth} {
-      set below [loads_of [[output_of $inst] getNet]]
+      set below [clock_loads_of [[output_of $inst] getNet]]
       if {[llength $below] != 1 || ![is_clock_cell [[lindex $below 0] getInst]]} break
       if {[string match *gcp* [[$inst getMaster] getName]]} { set point [[lindex $below 0] getInst] }
       set inst [[lindex $below 0] getInst]
     }
     set sinks [sinks_under $point]
-    if {![llength $sinks] || [llength [lmap sink $sinks {
-          if {[[[$sink getInst] getMaster] getName] eq "cmp_partition"} { set sink } else continue }]]} continue
-    set before [mean_of $sinks]
-    set input [input_of $point]
-    set cells 0
-    for {set round 0} {$round < 60 && [mean_of $sinks] < $aim - 0.04} {incr round} {
-      set kept 0
-      foreach name $pad_masters {
-        set net_in [$input getNet]
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $name] "eco_trunk_pad_$pad_count"]
-        set padded [odb::dbNet_create $block "eco_trunk_pad_${pad_count}_out"]
-        $padded setSigType CLOCK
-        $input disconnect
-        [$pad findITerm A] connect $net_in
-        [$pad findITerm X] connect $padded
-        $input connect $padded
-        lassign [$point getLocation] x y
-        $pad setLocation [expr {$x - round(4 * $dbu)}] $y
-        $pad setPlacementStatus PLACED
-        if {[mean_of $sinks] <= $aim + 0.02} {
-          incr pad_count
-          incr cells
-          set kept 1
-          break
-        }
-        $input disconnect
-        $input connect $net_in
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $padded
-      }
-      if {!$kept} break
-    }
+    if {![llength $sinks] || [has_partition $sinks]} continue
+    align_group $clock_name $point $aim
+    incr root_groups
+  }
 
-    # Pad each leaf of the group that still arrives over 0.15 ns ahead of
-    # the aim, such as a lone register on a tap of its own (u_bridge's
-    # cfg_valid[2], 0.35 ns ahead of its group in sign_01)
-    set leaves [dict create]
-    foreach sink $sinks {
-      set driver [driver_of [$sink getNet]]
-      if {$driver eq "" || ![is_clock_cell $driver] || [string match *gcp* [[$driver getMaster] getName]]} continue
-      dict lappend leaves $driver $sink
+  # The groups on each partition branch's tap: every clock cell on the net
+  # that ends the branch, or on the net above the pads in front of the pin
+  set tap_groups 0
+  set tapped [dict create]
+  foreach pin $pins {
+    set tap [$pin getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [driver_of $tap]
+      if {$driver eq "" || ![string match eco_trunk_p* [$driver getName]]} break
+      set tap [[input_of $driver] getNet]
     }
-    set leaf_cells 0
-    set leaf_count 0
-    dict for {driver driven} $leaves {
-      set leaf_loads [loads_of [[output_of $driver] getNet]]
-      if {[llength $leaf_loads] != [llength $driven] || [mean_of $driven] >= $aim - 0.15} continue
-      set leaf_input [input_of $driver]
-      incr leaf_count
-      for {set round 0} {$round < 20 && [mean_of $driven] < $aim - 0.04} {incr round} {
-        set kept 0
-        foreach name $pad_masters {
-          set net_in [$leaf_input getNet]
-          set pad [odb::dbInst_create $block [[ord::get_db] findMaster $name] "eco_trunk_pad_$pad_count"]
-          set padded [odb::dbNet_create $block "eco_trunk_pad_${pad_count}_out"]
-          $padded setSigType CLOCK
-          $leaf_input disconnect
-          [$pad findITerm A] connect $net_in
-          [$pad findITerm X] connect $padded
-          $leaf_input connect $padded
-          lassign [$driver getLocation] x y
-          $pad setLocation [expr {$x - round(4 * $dbu)}] $y
-          $pad setPlacementStatus PLACED
-          if {[mean_of $driven] <= $aim + 0.02} {
-            incr pad_count
-            incr leaf_cells
-            set kept 1
-            break
-          }
-          $leaf_input disconnect
-          $leaf_input connect $net_in
-          odb::dbInst_destroy $pad
-          odb::dbNet_destroy $padded
-        }
-        if {!$kept} break
-      }
+    foreach load [clock_loads_of $tap] {
+      set head [$load getInst]
+      if {![is_clock_cell $head] || [string match eco_trunk_p* [$head getName]]} continue
+      set sinks [sinks_under $head]
+      if {![llength $sinks] || [has_partition $sinks]} continue
+      align_group $clock_name $head $aim
+      incr tap_groups
+      dict incr tapped [$pin getInst]
     }
-    set arrivals [lmap sink $sinks { arrival_at $sink }]
-    puts [format "eco_trunk: %s group at %s: %d early leaves padded with %d cells" $clock_name [$point getName] $leaf_count $leaf_cells]
-    puts [format "eco_trunk: %s group at %s: %d sinks from %.3f to %.3f ns on average with %d pad cells, %.3f to %.3f ns" \
-      $clock_name [$point getName] [llength $sinks] $before [mean_of $sinks] $cells \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  puts "eco_trunk: $clock_name $root_groups groups on the root and $tap_groups on the partitions' taps"
+  if {!$root_groups || [dict size $tapped] != [llength $pins]} {
+    error "eco_trunk: $clock_name has $root_groups groups on the root and $tap_groups on [llength $pins] partition taps"
   }
 }
 puts "eco_trunk: $pad_count pad cells"
