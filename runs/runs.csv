@@ -48,3 +48,5 @@ top_21,iquique_cmp,eco round 3 and sign-off slack/clocks/electrical items (dev; 
 top_21b,iquique_cmp,eco round 3 and sign-off slack/clocks/electrical items (dev; clock trunk root at most 8 branches),0.122,0.000,0.030,0,n/a,n/a,n/a,b82ab37
 sign_08,cmp_partition,sign-off and release (SIGNOFF PASS; clean clone of 816ca23),0.626,0.000,0.067,0,0,468206,0.585,816ca23
 sign_08,iquique_cmp,sign-off and release (SIGNOFF PASS; top flow of 3ee5152 in the same build folder),0.097,0.000,0.035,0,0,242859,0.594,bd18a44
+sign_09,cmp_partition,sign-off and release (SIGNOFF PASS; layout of sign_08 kept by its stamps),0.626,0.000,0.067,0,0,468206,0.585,4982e08
+sign_09,iquique_cmp,sign-off and release (SIGNOFF PASS; top ECO of 4982e08 on sign_08's routed top),0.088,0.000,0.033,0,0,243050,0.594,4982e08

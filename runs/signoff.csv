@@ -30,19 +30,19 @@ iquique_cmp,bench_lost_samples_random_25,0
 iquique_cmp,bench_lost_samples_random_50,0
 iquique_cmp,bench_lost_samples_random_75,0
 iquique_cmp,bench_partition_msps,80
-iquique_cmp,cell_area_um2,242859
+iquique_cmp,cell_area_um2,243050
 iquique_cmp,core_area_um2,1.03681e+07
 iquique_cmp,die_area_um2,1.03681e+07
 iquique_cmp,excepted_endpoints,455
 iquique_cmp,exceptions,40
-iquique_cmp,hold_slack_ns,0.03454
+iquique_cmp,hold_slack_ns,0.032549
 iquique_cmp,max_delays_ns,10.5
 iquique_cmp,period_ns,8.5106
-iquique_cmp,power_mw,102.635
-iquique_cmp,setup_slack_ns,0.097093
+iquique_cmp,power_mw,102.696
+iquique_cmp,setup_slack_ns,0.087779
 iquique_cmp,synth_cells,6500
 iquique_cmp,timed_endpoints,6548
-iquique_cmp,wire_length_um,1.83186e+06
+iquique_cmp,wire_length_um,1.83181e+06
 iquique_cmp_eco,bench_cycles,15148
 iquique_cmp_eco,bench_drain_us,9.736
 iquique_cmp_eco,bench_lane_bins_per_cycle,1
