@@ -8,8 +8,8 @@ buffered branches, which the flow lays before the tree builder runs.
 ``link_clk`` and ``hclk`` stay in the top column, and the tree builder
 builds them from their ports.
 
-The measured tables come from run ``sign_08``, which built release 4.0's
-layouts (``runs/sign_08.rst``), and each names its run.
+The measured tables come from run ``sign_09``, which built release 4.1's
+layouts (``runs/sign_09.rst``), and each names its run.
 
 Trunks
 ------
@@ -35,11 +35,15 @@ length, buffers and pad cells of every branch are in its trunk table.
    gap between the output buffers, north up the channel east of the column,
    east along the middle of the north strip and down to the partition's
    ``core_clk`` pin at the centre of its north edge.
-#. The nearer branches get pad cells at their start. The trunk script pads
-   them on placement estimates until the four pins lie within 30 ps, and the
-   ECO pads them again on the extracted layout at sign-off's maximum RC
-   until they lie within 40 ps of the latest pin or of the top's own
-   register arrival.
+#. The nearer branches get pad cells at their start from the trunk script,
+   on placement estimates, until the four pins lie within 30 ps. The ECO
+   times the extracted layout at sign-off's maximum RC and pads the early
+   ``core_clk`` pins again until they lie within 40 ps of the latest pin or
+   of the top's own register arrival. Since each branch's last net also
+   clocks its port module's gated registers, the ECO gives the pin a
+   ``sg13g2_buf_8`` of its own on that net and puts its pads in front of
+   that buffer, so that they delay the pin alone. The ``adc_clk`` pins'
+   branches carry nothing else and are padded at their start.
 #. The top's regional gate drives a ``sg13g2_buf_8`` on the first free sites
    beside it, placed FIRM so that the tree builder leaves it there. The
    buffer feeds one buffered branch to a tap in each cluster of the gate's
@@ -175,12 +179,8 @@ gates, because the pad cells that bring its tree to the partitions' arrival
 stand at its clock input.
 
 The insertion table gives the skew of each domain as the last figure of each
-range, against the 0.7 ns limit. In run ``sign_01``, before the ECO padded the
-top's own groups to the partitions' mean arrival, the top's ungated flops
-started at 3.916 ns and the ``core_clk`` skew was 0.837 ns. Sign-off's clocks
-check passes on the layouts of ``sign_08`` (28 of 28 items), but the flat
-``core_clk`` skew there is 0.912 ns, over the 0.7 ns limit: the port
-modules' sinks span 3.958 to 4.870 ns (review row L20, open).
+range, against the 0.7 ns limit, which ``make checks-clock-tree`` judges
+flat over every sink. Sign-off's clocks check has no skew limit.
 
 The ECO aims every ``core_clk`` branch at the latest partition pin, or later
 where the top's own registers arrive later, so the trunk can take more than
@@ -218,7 +218,7 @@ Not measured here
 
 The script measures latency and does not judge slew or load, which sign-off
 checks and ``make checks-clock-slew`` reads at every tree pin (run
-``sign_08``: 111.2 ps worst at typical over 33,621 tree pins, against
+``sign_09``: 111.2 ps worst at typical over 33,649 tree pins, against
 150 ps). The typical corner is not measured here.
 
 Refreshing the figures
@@ -229,8 +229,8 @@ then run:
 
 .. code-block:: text
 
-   make clock-regions CLOCK_REGIONS_RUN=sign_08
-   make clocking-tables CLOCK_REGIONS_RUN=sign_08
+   make clock-regions CLOCK_REGIONS_RUN=sign_09 CLOCK_REGIONS_OUT=build/checks/clock_regions_sign_09
+   make clocking-tables CLOCK_REGIONS_RUN=sign_09 CLOCK_REGIONS_OUT=build/checks/clock_regions_sign_09
 
 The run name goes into every table's caption. ``make clocking-tables``
 writes ``doc/clocking_regions.inc`` and ``doc/integration_latency.inc``, and
@@ -243,4 +243,4 @@ The tables of release 3.1 were written from ``sign_06`` by ``make
 eco-doc-tables`` of commit ``3886d20`` (kept in ``eco/release_3_1/``).
 A measurement left in ``build/checks/clock_regions`` under another run's
 name stops the tables; measure into a folder of the run's own with
-``CLOCK_REGIONS_OUT``, as sign_08's tables were.
+``CLOCK_REGIONS_OUT``, as above.

@@ -620,9 +620,9 @@ in ``runs/``, not here.
        off and releases it (setup +0.707 ns, hold +0.043 ns); release 4.0's
        run sign_08 signs off and releases its partition (setup +0.626 ns,
        hold +0.067 ns). Open until a top built on that partition passes
-       ``make top-port-budget``: on sign_08's top ``adc_bus`` passes and
-       the ``core_clk`` groups of row L13 do not; release 3.1 keeps 3.0
-       and 11.0 ns.
+       ``make top-port-budget``: on release 4.1's top (run sign_09)
+       ``adc_bus`` passes and six ``core_clk`` groups of row L13 do not;
+       release 3.1 keeps 3.0 and 11.0 ns.
      - ``make top-port-budget`` on sign_05 (partition side meets the new
        budget on every group, by +2.293 ns or more), run part_09,
        ``make checks-flat-timing``
@@ -643,18 +643,17 @@ in ``runs/``, not here.
        measured sides, or the top must bring them within 3.3 ns. Until
        then only the flat timing check holds these paths.
      - ``make top-port-budget`` (fails on these eight groups, sign_05),
-       ``make checks-flat-timing``; the cause is removed by row L16, and
-       the row stays open until a release run measures the top's sides.
-       Development run top_20 (release 4.0's sources, ``runs/sign_07.rst``):
-       49 of 64 checks, top sides of eight groups at 3.33 to 5.08 ns
-       (``lane_valid`` 5.083, ``cfg_rdata`` 4.582, ``cfg_rvalid`` 3.826 ns),
-       and the request stage's outputs 0.06 to 0.16 ns past the partition's
-       hold minimum, with every flat slack positive. Release 4.0 (run sign_08): 50
-       of 64 checks; the top side of six groups is over 3.3 ns
-       (``cfg_rdata`` 4.624, ``cfg_rvalid`` 4.216, ``status_lost`` 4.100,
-       ``status_busy`` 3.884, ``lane_data`` 3.514, ``lane_valid``
-       3.308 ns) and four request-stage groups miss the hold minimum by
-       0.053 to 0.247 ns, every flat slack positive; the row stays open
+       ``make checks-flat-timing``. Row L16 puts the top's first
+       register of each group above its partition. Release 4.1 (run
+       sign_09): 58 of 64 checks; the top side of six groups is over
+       3.3 ns (``cfg_rdata`` 4.428, ``status_lost`` 4.116, ``cfg_rvalid``
+       4.019, ``status_busy`` 3.683, ``cfg_valid`` 3.617, ``lane_data``
+       3.340 ns), every hold margin is met and every flat slack is
+       positive (these six groups' worst +2.094 ns). The worst path, from
+       ``u_partition3/cfg_rdata[5]`` to ``g_port[3].u_port.answer_data[5]``,
+       spends 3.6 ns in a NAND and ten buffers of wire after the
+       partition's output buffer. The row stays open
+       (``signoff/pending``).
    * - D1
      - The plan puts the partition's grid on Metal5 and TopMetal1 over the
        whole partition. A Metal5 line over the cells that spans rails of both
@@ -773,7 +772,7 @@ in ``runs/``, not here.
        with them (release 4.0).
      - ``make spares-bad-input`` (in ``make ci``), runs spares_01,
        spares_02, sign_07 (the partition's spares) and sign_08 (both
-       levels' spares in the signed-off and released layouts)
+       levels' spares in the layouts of both sign-off runs)
    * - L18
      - On release 4.0's sources the top does not yet reach detailed
        routing (run top_18, on release 3.1's partition views). The repair
@@ -822,21 +821,22 @@ in ``runs/``, not here.
        runs sign_07 and sign_08
    * - L20
      - In release 4.0's layout (run sign_08) the flat ``core_clk`` skew
-       across partitions and top is 0.912 ns, against the specification's
-       0.7 ns a domain. The earliest sink is
-       ``g_port[3].u_port.level_copy[0]`` at 3.958 ns and the latest
-       ``g_port[0].u_port.answer_data[11]`` at 4.870 ns, both in the port
-       modules; the partitions' own sinks lie at 4.368 to 4.718 ns and the
-       column's at 3.958 to 4.870 ns. Sign-off's clocks item passes.
+       across partitions and top was 0.912 ns, against the specification's
+       0.7 ns a domain, with both extremes in the port modules: the
+       earliest sink ``g_port[3].u_port.level_copy[0]`` (3.958 ns) and the
+       latest ``g_port[0].u_port.answer_data[11]`` (4.870 ns). Sign-off's
+       clocks item has no skew limit and passed.
      - serious
-     - open: the cause has not been traced. The port modules' gated
-       registers hang on a tap at the end of their partition's branch.
-       In sign_08 each port module spans 4.196 to 4.870 ns (partition
-       0), 4.070 to 4.798, 4.173 to 4.581 and 3.958 to 4.508 ns
-       (partition 3), while the partitions' pins lie within 58 ps; 146
-       of the top's sinks are at 4.7 ns or later, all in the port
-       modules of partitions 0 and 1.
-     - ``make checks-clock-tree`` (fails on sign_08)
+     - The top's trunk ECO (``flow/iquique_cmp/eco_trunk.tcl``) pads a
+       ``core_clk`` partition pin behind a ``sg13g2_buf_8`` of the pin's
+       own, so that the pads no longer delay the port module's gated
+       group on the same tap, and brings every top group, on the root
+       and on each partition's tap, to the partitions' mean register
+       arrival. Its walk from the clock port skips antenna cells, and the
+       stage stops if it finds no group on the root or none on a tap.
+       Release 4.1 (run sign_09): skew 0.558 ns, sinks 4.261 to 4.819 ns,
+       partition pins within 73 ps.
+     - ``make checks-clock-tree`` (fails on sign_08, passes on sign_09)
 
    * - T9
      - ADC words with gaps, for example a valid word in every second

@@ -195,12 +195,18 @@ The flow lays the trunks itself before the tree is built
    (``cmp_partition_slow_latency.txt``), or the latest point where one
    cannot come that early.
 #. The ECO times the extracted layout at sign-off's maximum RC and pads the
-   early branches of each clock again at their start, until the four
-   partition pins lie within 40 ps of the latest pin, or of the arrival that
-   meets the top's own registers where that is later
-   (``flow/iquique_cmp/eco_trunk.tcl``). The estimate alone does not hold
-   on the routed layout, where the four ``core_clk`` pins stood 370 ps apart
-   before the ECO balanced them (``top_09``).
+   early partition pins of each clock again, until the four lie within
+   40 ps of the latest pin, or of the arrival that meets the top's own
+   registers where that is later (``flow/iquique_cmp/eco_trunk.tcl``). A
+   ``core_clk`` pin gets a ``sg13g2_buf_8`` of its own on its branch's last
+   net, which also clocks the port module's gated registers, and the pads
+   go in front of that buffer; an ``adc_clk`` branch is padded at its
+   start. The ECO then pads each of the top's own ``core_clk`` groups, on
+   the root and on each branch's last net, at its start and at its early
+   leaves, until it arrives with the partitions' mean register arrival.
+   The estimate alone does not hold on the routed layout, where the four
+   ``core_clk`` pins stood 370 ps apart before the ECO balanced them
+   (``top_09``).
 
 The output buffers' link_clk pins are taken off the tree while it is built
 and then hang on a buffer of their own beside a leaf of the register tree,

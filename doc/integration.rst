@@ -5,7 +5,7 @@ Integration notes
 edge and the uplink serializer and chip fabric on its west edge. It is an
 L-shaped hard block with ``cmp_partition`` placed four times inside it. The
 ports and their function are in :doc:`interface`. The tables come from run
-``sign_08``, the run that built release 4.0 (``runs/sign_08.rst``), and each
+``sign_09``, the run that built release 4.1 (``runs/sign_09.rst``), and each
 names its run, except the top's spare table (below), which still gives run
 ``spares_02``. The generated ones say which make target
 writes them again, and ``make doc-tables DOC_RUN=NAME`` writes all of them
@@ -124,7 +124,7 @@ Scan is full and mux-based, with 20 chains at the top. Each chain holds flops
 of one clock only. Chains 0 to 15 run through the partitions, four in each
 partition ``p`` on top chains ``4p`` to ``4p+3``. The lengths below were
 traced with ``flow/scan/scan_chains.py`` by the scan flush check on the
-final netlists of run ``sign_08`` (release 4.0):
+final netlists of run ``sign_09`` (release 4.1):
 
 ==============  ============  =======================================
 chain           clock         flops
@@ -199,7 +199,7 @@ above). Sign-off takes one IR-drop source inside each strap end, from
 The block's static drop limit is 2% of the supply on each rail, shared as
 1.0% in the top, from the strap ends to the partitions' pins, and 1.0% in the
 partition, from its pins to its cells. The top passes sign-off's IR check fed
-at those points (run ``sign_08``: 0.417%), and the partition passes its own
+at those points (run ``sign_09``: 0.417%), and the partition passes its own
 (0.054%). Your own drop budget therefore ends at the strap ends.
 
 Where your TopMetal2 lines wider than 5 um run beside the block's straps for
@@ -235,7 +235,7 @@ layer, and each partial area to the layer that it names. Where a cell or
 the partition states partial areas on its own pin, those are added in
 place of the pin's shapes, so the top's LEF includes the partition's metal
 behind a top pin that reaches a partition pin directly. An input that
-reaches no gate states a gate area of 0. In run ``sign_08`` these are the
+reaches no gate states a gate area of 0. In run ``sign_09`` these are the
 AHB-Lite inputs that the slave does not use (``HBURST``, ``HPROT``,
 ``HMASTLOCK``, ``HTRANS[0]``, ``HWDATA[31:30]``).
 
@@ -379,10 +379,12 @@ a table that a short ``at_mean_arrival`` procedure reads, and source no
 other file. Read them in OpenSTA or another Tcl-based timer that accepts
 ``-reference_pin``.
 
-Both levels of release 4.0 pass sign-off in run ``sign_08``, in their
+Both levels of release 4.1 pass sign-off in run ``sign_09``, in their
 sign-off runs and in their release runs on the same layouts, and the strict
 antenna reading of ``make antenna-strict`` finds no gate over 200 at either
-(``runs/sign_08.rst``). The reference tables above read the hand-off views
+(``runs/sign_09.rst``). Two of the project's own checks fail on those
+layouts, the partition port budgets and the scan flush's bad input, so the
+release is not signed off (``signoff/pending``). The reference tables above read the hand-off views
 that ``make handoff`` wrote in that run (``make handoff-check`` 63 of 63),
 with the shift Liberty and the antenna areas.
 

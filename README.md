@@ -10,18 +10,21 @@ buffers, the AHB-Lite register file, a port module above each partition
 and the regional core_clk gates. The target is IHP SG13G2 at 117.5 MHz
 with OpenROAD-flow-scripts.
 
-![The merged GDS of release 4.0's top, run sign_08, partitions and SRAMs drawn with their content](runs/sign_08_gds.png)
+![The merged GDS of release 4.1's top, run sign_09, partitions and SRAMs drawn with their content](runs/sign_09_gds.png)
 
 The machine's `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts. Release 4.0 is the signed-off design: run sign_08
-built both levels from the committed files (layouts of `3ee5152`'s
-sources) and both pass sign-off and the release bars (SIGNOFF PASS, with
-the sign-off configuration of `bd18a44`). Release 4.0 misses one target
-of the specification that sign-off does not judge: the flat `core_clk`
-skew across partitions and top is 0.912 ns against 0.7 ns (own check,
-review row L20, open). Every earlier release is built from its own
-commit. The commits on `main` after `bd18a44` change documents and run
-records only.
+SIGNOFF PASS counts; the project's own checks (`make signoff-checks`) must
+pass on the same layouts as well. Release 4.1 is the current design, and
+it is not signed off. Run sign_09 built it at commit `4982e08`: release
+4.0's partition and a new ECO of release 4.0's routed top. Both levels
+pass sign-off and the release bars (SIGNOFF PASS), and the flat `core_clk`
+skew is 0.558 ns (`make checks-clock-tree` passes), but two own checks
+fail and stand in `signoff/pending`: the partition port budgets at the
+top (58 of 64) and the scan flush's bad input, whose closed clock gate
+the flush does not catch. Release 4.0 is not signed off either. Every
+earlier release is built from its own commit. The commits on `main` after
+`4982e08` change documents, run records, `signoff/pending` and the
+release 4.0 files kept in `eco/release_4_0/`.
 
 ## Releases
 
@@ -31,15 +34,59 @@ records only.
 | 2.0 | `6617357` (judged with `signoff/pending` of `a6587ed`) | sign_04, sign_04r | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels (sign_04r) |
 | 3.0 | `0ddfda9` | sign_05 | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels |
 | 3.1 | `3886d20` | sign_06 | `make -j4 signoff release eco-signoff eco-release eco-checks ECO_RUN=sign_06 SIGNOFF_CORES=4` | SIGNOFF PASS at both levels |
-| 4.0 | `3ee5152` (sign-off configuration `bd18a44`) | sign_08 | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels; own checks: `core_clk` skew 0.912 ns over the 0.7 ns target, port budgets 50 of 64, one bad input not caught (see Release 4.0) |
+| 4.0 | `3ee5152` (sign-off configuration `bd18a44`) | sign_08 | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels; not signed off: three own checks fail (`core_clk` skew 0.912 ns over the 0.7 ns target, port budgets 50 of 64, one bad input not caught) |
+| 4.1 | `4982e08` | sign_09 | `make -j4 signoff release SIGNOFF_CORES=4` | SIGNOFF PASS at both levels; not signed off: two own checks fail (port budgets 58 of 64, one bad input not caught), listed in `signoff/pending` |
 
 Each command runs on a clone of its commit with the lock folder beside the
 clone and only `PATH`, an empty `HOME`, `PDK_ROOT`, `FLOW_HOME` and
-`PYTHON_EXE` in the environment, with an empty build folder except as
-sign_08's record states. The locked limits are the same for every release.
-Run sign_07 (commit `77d75fd`) signed off release 4.0's first partition and
-stopped in the top's ECO; its sources were changed after it, and no
-release was made from it (`runs/sign_07.rst`).
+`PYTHON_EXE` in the environment, with an empty build folder except as the
+records of sign_08 and sign_09 state. The locked limits are the same for
+every release. Run sign_07 (commit `77d75fd`) signed off release 4.0's
+first partition and stopped in the top's ECO; its sources were changed
+after it, and no release was made from it (`runs/sign_07.rst`).
+
+## Release 4.1
+
+Release 4.1 is built by run sign_09 (`runs/sign_09.rst`) with `make -j4
+signoff release SIGNOFF_CORES=4` on a clone of `4982e08`. Its build
+folder held a copy of sign_08's partition and top folders, and the
+content stamps kept every stage of both levels except the top's ECO, the
+one stage whose inputs changed.
+
+The one change against release 4.0 is the top's trunk ECO,
+`flow/iquique_cmp/eco_trunk.tcl`. A `core_clk` partition pin whose
+branch's last net also clocks the port module's gated registers gets a
+`sg13g2_buf_8` of its own there, and the ECO pads that buffer rather than
+the branch, so that the pads delay the partition alone. The ECO then
+brings every group of the top's own `core_clk` registers, on the root and
+on each branch's last net, to the partitions' mean register arrival,
+passing over antenna diodes on its way from the clock port, and the stage
+stops if it finds no group on the root or none on a partition's tap. The
+`adc_clk` pins are padded at their branch start as before.
+
+| level | sign-off verdict | release verdict |
+|---|---|---|
+| `cmp_partition` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| `iquique_cmp` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+
+The command's own checks (`make signoff-checks`, run with `make -k` so
+that each runs) ended with exit status 2 on two targets, and make ended
+with status 2 at 10:14:00 UTC after both release runs had passed:
+
+- `make top-port-budget`: 58 of 64 (rows L12 and L13).
+- `make scan-flush-bad-input`: the bad input's closed clock gate in chain
+  2 is not caught.
+
+Both stand in `signoff/pending` and under Status, below, with their
+figures. `make checks-clock-tree` passes 10 of 10: `core_clk` sinks at
+4.261 to 4.819 ns, skew 0.558 ns, the partition pins within 73 ps (row
+L20, closed). Every other own check passed, each with its bad input
+except the scan flush's (`runs/sign_09.rst`).
+
+Release 4.0's trunk ECO is kept in `eco/release_4_0/`, outside the build
+and CI. It runs at commit `bd18a44`, where it stands at
+`flow/iquique_cmp/eco_trunk.tcl`, as part of `make -j4 signoff release
+SIGNOFF_CORES=4`.
 
 ## Release 4.0
 
@@ -57,30 +104,15 @@ with `bd18a44`'s configuration.
 | `cmp_partition` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 | `iquique_cmp` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 
-The command's own checks (`make signoff-checks`, run with `make -k` so
-that each runs) ended with exit status 2 on three targets, so make ended
-with status 2 at 07:06:43 UTC after both release runs had passed:
+Release 4.0 is not signed off. The command's own checks ended with exit
+status 2 on three targets, so make ended with status 2 at 07:06:43 UTC
+after both release runs had passed:
 
 - `make checks-clock-tree`: 9 of 10; the flat `core_clk` skew is
-  0.912 ns against the specification's 0.7 ns (row L20, below).
-- `make top-port-budget`: 50 of 64 (rows L12 and L13, below).
+  0.912 ns against the specification's 0.7 ns (row L20).
+- `make top-port-budget`: 50 of 64 (rows L12 and L13).
 - `make scan-flush-bad-input`: the bad input's gate fault in chain 2 was
-  not caught (below); the real flush passes all 4 partition and 20 top
-  chains.
-
-Every other own check passed on sign_08's layouts: flat timing (34 of
-34, setup +0.103 ns, hold +0.023 ns), clock slew at every tree pin (12 of
-12), the partition budgets in all four placements, TopMetal2 spacing,
-utilization (12 of 12), four-state, the rate bound (worst 5 of 6 core
-edges over the 12 runs), the port stages and lane hold (161,797 lane
-words over the 12 runs), the clear-bit check, the rate monitor's proof,
-the read pointer's bound, the hand-off check (63 of 63), the clock
-regions, the strict antenna reading (no gate over 200 at either level)
-and each of their bad inputs. After the run, `make doc-tables` wrote the
-documents' tables from sign_08 except the top's spare table: its writer
-stops on `port_diode_148`, which stands more than 20 um from every gate
-on `link_rst_n`, so `doc/integration_spares_top.inc` still gives run
-spares_02.
+  not caught; the real flush passes all 4 partition and 20 top chains.
 
 What release 4.0 holds against release 3.1, with the review row of each:
 
@@ -241,9 +273,9 @@ release has been made from them.
 
 ## Targets and measured results
 
-Figures are release 4.0's and come from run sign_08 (layouts of
-`3ee5152`, sign-off configuration of `bd18a44`) unless the source column
-says otherwise; release 3.1's are in `runs/sign_06.rst`. The die is
+Figures are release 4.1's and come from run sign_09 (layouts of
+`4982e08`) unless the source column says otherwise; release 4.0's are in
+`runs/sign_08.rst`. The die is
 1,184.34 um square for the partition and 5,442.24 x 1,905.12 um for the
 top.
 
@@ -259,29 +291,29 @@ top.
 | cells (planned 17,000 a partition, 12,000 top, 80,000 in all) | ceiling 34,000 / 24,000 | 19,265 a partition, 6,500 top, 83,560 in all (synthesis; logic cells 17,855, 6,045, 77,465) | sign-off `size` |
 | partition setup and hold | met | +0.626 ns, +0.067 ns | sign-off |
 | partition electrical | Liberty and SDC limits | pass | sign-off |
-| top setup, func, slow, max RC | met | +0.097 ns | sign-off |
-| top hold, both modes, fast, min RC | met | +0.035 ns | sign-off |
+| top setup, func, slow, max RC | met | +0.088 ns | sign-off |
+| top hold, both modes, fast, min RC | met | +0.033 ns | sign-off |
 | top slew, load, fanout | Liberty and SDC limits | pass | sign-off |
-| clock-pin slew at typical | at most 150 ps | 111.2 ps worst over 33,621 tree pins (slow 165.7 of 231, fast 81.4 of 98) | `make checks` |
-| core_clk insertion and skew | 5.1 ns, 0.7 ns | 3.958 to 4.870 ns over 16,049 sinks; **skew 0.912 ns, over the limit** (row L20) | `make checks` |
+| clock-pin slew at typical | at most 150 ps | 111.2 ps worst over 33,649 tree pins (slow 165.7 of 231, fast 81.4 of 98) | `make checks` |
+| core_clk insertion and skew | 5.1 ns, 0.7 ns | 4.261 to 4.819 ns over 16,049 sinks, skew 0.558 ns | `make checks` |
 | adc_clk insertion and skew | 5.1 ns, 0.7 ns | 1.827 to 2.015 ns, 0.188 ns | `make checks` |
-| link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 0.938 to 1.550 ns, 0.612 ns; 0.748 to 1.242 ns, 0.494 ns | `make checks` |
-| trunk arrivals at the four partition pins | within 150 ps | 58 ps (2.975 to 3.034 ns) | `make checks` |
-| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.389 to 1.684 ns, skew 0.290 ns; adc 0.785 to 0.896 ns, skew 0.111 ns; within 5.2 ps across the four | `make checks` |
+| link_clk, hclk insertion and skew | 3.0 ns, 0.7 ns | 0.938 to 1.550 ns, 0.613 ns; 0.748 to 1.242 ns, 0.494 ns | `make checks` |
+| trunk arrivals at the four partition pins | within 150 ps | 73 ps (2.978 to 3.051 ns) | `make checks` |
+| partition budget, all four placements | 2.2 / 1.8 ns, 0.35 ns skew | core 1.387 to 1.681 ns, skew 0.290 ns; adc 0.785 to 0.896 ns, skew 0.111 ns; within 4.3 ps across the four | `make checks` |
 | gated core_clk flops | at least 90% | 98.2% (15,732 of 16,027) | `make checks` |
-| flat timing, both levels, sign-off's RC | met | setup +0.103 ns (func), hold +0.023 ns (both modes) | `make checks` |
-| partition port budgets at the top | 3.3 ns a `core_clk` port; 11.2 ns and -0.1 ns for `adc_bus` | 50 of 64 checks: `adc_bus` passes; six `core_clk` groups take 3.308 to 4.624 ns of top side, four request-stage groups miss the hold minimum by 0.053 to 0.247 ns; every flat slack positive (rows L12, L13) | `make top-port-budget` |
+| flat timing, both levels, sign-off's RC | met | setup +0.100 ns (func), hold +0.028 ns (both modes) | `make checks` |
+| partition port budgets at the top | 3.3 ns a `core_clk` port; 11.2 ns and -0.1 ns for `adc_bus` | **58 of 64 checks, missed**: `adc_bus` passes; six `core_clk` groups take 3.340 to 4.428 ns of top side; every hold margin met and every flat slack positive (rows L12, L13; `signoff/pending`) | `make top-port-budget` |
 | DRC, LVS, antenna | clean | pass at both levels (kit's main and extra rules in the sign-off runs) | sign-off |
-| antenna, each metal with only the diffusion already joined | 220 (kit's 200) | no gate over 200 at either level (release 3.1: 2 at 200.7 on a clear-window register; sign_07's partition: 2 at 203.1) | `make antenna-strict` |
+| antenna, each metal with only the diffusion already joined | 220 (kit's 200) | no gate over 200 at either level | `make antenna-strict` |
 | IR drop | 1.0% a level | 0.054% partition, 0.417% top | sign-off |
-| power, workload | | 21.95 mW a partition, 102.63 mW the top | sign-off |
-| scan flush, every chain | no bit lost | pass, 4 partition and 20 top chains | own check |
+| power, workload | | 21.95 mW a partition, 102.70 mW the top | sign-off |
+| scan flush, every chain | no bit lost | pass, 4 partition and 20 top chains; **its bad input's closed gate is not caught** (`signoff/pending`) | `make scan-flush-partition scan-flush-top scan-flush-bad-input` |
 
 The regional enables' timing at their gates' own clock and the per-region
 latency tables are in `doc/clocking.rst` and `doc/integration.rst`, written
-from sign_08 by `make doc-tables`. The top's connections over 2 mm (219)
-have +0.100 ns or more at sign-off's maximum RC (`make top-long-nets`,
-sign_08; worst `g_port[3].u_port.level_copy[0]`, 4,647 um).
+from sign_09 by `make doc-tables`. The top's connections over 2 mm (222)
+have +0.134 ns or more at sign-off's maximum RC (`make top-long-nets`,
+sign_09; worst at `_07317_/A`, 2,890 um).
 
 ## Status
 
@@ -290,33 +322,34 @@ failing runs of the top-level testbench, review findings and layout
 results; the rows of `doc/design_review.rst` give each change and its
 check.
 
-Closed, in release 4.0 (sign_08): review rows T8 to T12, L12's partition
-side, L16 to L19 and D1, as listed under Release 4.0, each with the
-testbench run or check that the row names. Both levels were built and
-signed off from the committed files (sign_08), and `.ci/run` passed on a
-clean clone of `bd18a44`.
+Closed, in release 4.1 (sign_09): review row L20, the flat `core_clk`
+skew (0.558 ns, `make checks-clock-tree` passes). Closed in release 4.0
+(sign_08): review rows T8 to T12, L12's partition side, L16 to L19 and D1,
+as listed under Release 4.0, each with the testbench run or check that
+the row names. Both levels of release 4.1 pass sign-off and the release
+bars (sign_09, on stages whose inputs are those of `4982e08`), and
+`.ci/run` passed on a clean clone of `4982e08`. Release 4.1 is not signed off while
+the first two items below stand.
 
 Open:
-- The core_clk skew across partitions and top is 0.912 ns flat against
-  the specification's 0.7 ns (`make checks-clock-tree` on sign_08, row
-  L20): the earliest sink is `g_port[3].u_port.level_copy[0]` at 3.958 ns
-  and the latest `g_port[0].u_port.answer_data[11]` at 4.870 ns, both in
-  the port modules; the partitions' own sinks lie at 4.368 to 4.718 ns.
-  Sign-off's clocks item passes. The cause has not been traced, and
-  release 4.0 misses this target.
-- `make top-port-budget` (rows L12 and L13): 50 of 64 checks on sign_08.
-  `adc_bus` passes; the top side of six `core_clk` groups is over 3.3 ns
-  (`cfg_rdata` 4.624, `cfg_rvalid` 4.216, `status_lost` 4.100,
-  `status_busy` 3.884, `lane_data` 3.514, `lane_valid` 3.308 ns), and the
-  request stage's `cfg_write`, `cfg_addr`, `cfg_wdata` and `rate_level`
-  miss the partition's hold minimum by 0.053 to 0.247 ns, with every flat
-  setup and hold slack positive.
-- `make scan-flush-bad-input` fails on sign_08's partition: of its two
-  injected faults the flush finds the tied scan input in chain 1, but not
-  the clock gate `_30503_` of chain 2 whose test enable is tied low (it
-  clocks `g_lane[1].u_lane.u_coder.range_held[3]`); chain 2 shifts every
-  bit. The cause has not been traced. The real flush passes every chain
-  at both levels.
+- `make top-port-budget` (rows L12 and L13, `signoff/pending`): 58 of 64
+  checks on sign_09. `adc_bus` passes; the top side of six `core_clk`
+  groups is over 3.3 ns (`cfg_rdata` 4.428, `status_lost` 4.116,
+  `cfg_rvalid` 4.019, `status_busy` 3.683, `cfg_valid` 3.617, `lane_data`
+  3.340 ns), with every hold margin past the partition's minimum met and
+  every flat setup slack positive (worst of the six +2.094 ns). On the
+  worst path, `u_partition3/cfg_rdata[5]` to
+  `g_port[3].u_port.answer_data[5]`, the NAND at the pin feeds an
+  inverter placed 2.1 mm to the west, above `u_partition1`, and the data
+  runs there and back through ten buffers (3.6 ns). Not mended.
+- `make scan-flush-bad-input` fails (`signoff/pending`): of its two
+  injected faults in a copy of the partition, the flush finds the tied
+  scan input in chain 1, but not the clock gate `_30503_` of chain 2 whose
+  test enable is tied low (it clocks
+  `g_lane[1].u_lane.u_coder.range_held[3]`); chain 2 shifts every bit, so
+  the gate passed the clock on every shift edge. Its functional enable,
+  from NAND `_28737_`, was not traced, and the check is not seen failing
+  on a closed gate. The real flush passes every chain at both levels.
 - Sparse traffic, one word every 28 to 39 `adc_clk` cycles, makes every
   lane end its segment after each sample; the end and level packets fill
   the uplink and raise the rate level to 3, without losing a sample (row
@@ -329,14 +362,17 @@ Open:
   in `resets_alone`, and four of the reset sweep's cycles) the new
   timestamps, coded as gap bins, are not checked there; the model's round
   trips test the coding itself.
-- `make integration-spare-tables` stops on sign_08's top: the port diode
-  `port_diode_148` stands more than 20 um from every gate on
-  `link_rst_n`. The cause has not been traced; `doc/integration_spares_top.inc`
-  still gives run spares_02's spares.
+- `make integration-spare-tables` stops on sign_09's top: the port diode
+  `port_diode_142` stands more than 20 um from every gate on `adc_rst_n`.
+  A scratch reading of the same rule over all 171 port diodes of that
+  layout found three over 20 um (`port_diode_142` 110.6 um,
+  `port_diode_146` on `hresetn` 22.3 um, `port_diode_148` on `link_rst_n`
+  169.9 um), each net's nearest gate being a hold buffer;
+  `doc/integration_spares_top.inc` still gives run spares_02's spares.
 - The partition's tie cells are not moved beside their loads as the top's
   are: on an earlier build of release 4.0's partition, 288 of its SRAM tie
-  cells stood over 50 um away, at most 303 um; sign_08's partition was not
-  measured.
+  cells stood over 50 um away, at most 303 um; the partition of sign_08
+  and sign_09 was not measured.
 - The sign-off shift mode holds `scan_en`, so no sign-off item times it.
   On release 3.1's layouts the top missed a free `scan_en` by 23.45 ns
   (`runs/shift_scan_en.rst`); the scan-enable tree is measured only on a
@@ -353,9 +389,9 @@ Open:
   stage is not clocked while it is 0), so a mutant that removes it would
   survive.
 - The partition's `equiv` item rests 6 of its 12,367 compare points on
-  20,000 random cycles rather than a proof (sign_08), all in the lane
+  20,000 random cycles rather than a proof (sign_09), all in the lane
   packer's event queue and drain.
-- Mutant survivors. sign_08's sign-off runs leave partition 21 and 29 and
+- Mutant survivors. sign_09's sign-off runs leave partition 21 and 29 and
   top 10 and 13 of the 30 (the control sets are caught whole): the same
   mutants as in release 3.1 and before, numbered anew (partition 21 and
   28, top 9 and 12 below). Of those left by sign_01 and sign_02, the lost
@@ -434,9 +470,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On a clean clone of commit `bd18a44` it passed in 44 minutes, with an
+On a clean clone of commit `4982e08` it passed in 36 minutes, with an
 environment of `PATH` and an empty `HOME` alone; the later commits change
-documents and run records.
+documents, run records, `signoff/pending` and files outside the build.
 It runs the
 model's round trip, `signoff run --only lock,design,bench`,
 coverage and mutants at both levels (the top's from
@@ -462,7 +498,9 @@ fails at the end if anything did. Run sign_03 took 4 h 33 min, the
 release runs and own checks included, and ended with exit status 2 on the
 top's setup. Run sign_04 took 4 h 25 min and ended with exit status 2 on
 the stale pending row alone. Run sign_05 took 4 h 27 min and ended with
-exit status 0.
+exit status 0. Run sign_09, whose build folder held release 4.0's stages
+so that only the top's ECO ran, took 1 h 30 min and ended with exit
+status 2 on two own checks.
 
 Release 3.1, with release 3.0 rebuilt under it, is one command on a clone
 of its release commit `3886d20` (the releases table above); `main` no
